@@ -125,6 +125,7 @@ module ingress_decoder
   logic    [LANES-1:0]                        lane_abort_word;
   logic    [RECORDS-1:0]                      front_header;
   logic    [LANES-1:0]                        lane_send;
+  logic    [LANES-1:0]                        lane_chosen;
   logic    [LANES-1:0]                        lane_end;
   logic    [LANES-1:0][LANE_REC_BITS-1:0]     lane_word;
   logic    [LANES-1:0]                        rec_valid_q;
@@ -304,8 +305,10 @@ module ingress_decoder
   // ---------------------------------------------------------------------------
   // The word for a lane is chosen without waiting for the go decisions. Only
   // the first pending level record of a lane can go to it, a header goes only
-  // to a lane with no open book, and an abort leaves nothing else to go. The
-  // decisions then just open the lane's word clock.
+  // to a lane with no open book, and an abort leaves nothing else to go. A
+  // chosen word opens the lane's word clock whether it goes or not, because
+  // the go decisions come too late for a gate enable, and rec_valid tells
+  // the lane which words went.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_abort[l]      = 1'b0;
@@ -320,7 +323,8 @@ module ingress_decoder
         lane_end[l]        = lane_end[l] || (level_go[r] && open_match[r][l] && beat_q[r].end_marker);
         lane_send[l]       = lane_send[l] || (level_go[r] && open_match[r][l]) || (header_go[r] && header_lane[l]);
       end
-      lane_send[l] = lane_send[l] || lane_abort[l];
+      lane_send[l]   = lane_send[l] || lane_abort[l];
+      lane_chosen[l] = lane_abort_word[l] || |lane_pick[l];
       if (lane_abort_word[l]) begin
         lane_word[l] = {KIND_ABORT, open_slot_q[l], ABORT_BLANK'(0)};
       end else begin
@@ -346,7 +350,7 @@ module ingress_decoder
 
     clock_gate u_gate (
       .clock       (core_clk),
-      .enable      (lane_send[l]),
+      .enable      (lane_chosen[l]),
       .test_enable (scan_en),
       .gated_clock (word_clock)
     );
