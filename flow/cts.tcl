@@ -11,12 +11,6 @@ set_parasitics
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
-# Scan chains
-# ----------------------------------------------------------------------------
-source flow/scan_stitch.tcl
-stitch_scan_chains $out_dir/scan_chains.txt
-
-# ----------------------------------------------------------------------------
 # Memory clock pins
 # ----------------------------------------------------------------------------
 # The tree builder would give the memories a macro tree of their own, clocked
@@ -199,6 +193,13 @@ foreach {memory pin original} $memory_clocks {
   }
   lappend memory_report "[$memory getName]/$pin on [$net getName] (pin flops on [$leaf getName])"
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Chains are stitched on the built tree, so that they can follow its leaves.
+source flow/scan_stitch.tcl
+stitch_scan_chains $out_dir/scan_chains.txt
 
 # ----------------------------------------------------------------------------
 # Repair with the built tree

@@ -25,8 +25,10 @@ add_pdn_connect -grid core_grid -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
-# Memory supply straps run on M4 across the macro, and the M5 stripes drop
-# onto them.
+# Memory supply straps run on M4 across the macro. A memory draws about a
+# third of the block's power through its own few square microns, so its grid
+# takes M5 stripes three times as dense as the core's, each tied up to the
+# M6 straps that are the block's pins.
 set memory_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -36,4 +38,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name memory_grid -voltage_domains CORE -macro \
   -cells $memory_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid memory_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_connect -grid memory_grid -layers {M4 M5}
+add_pdn_connect -grid memory_grid -layers {M5 M6}

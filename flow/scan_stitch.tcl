@@ -51,6 +51,35 @@ proc scan_serpentine {points outward} {
   lmap point [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {lindex $point 0}
 }
 
+# Orders the flops of one leaf from the one nearest the previous flop, each
+# time to the nearest flop left.
+proc scan_walk {members previous} {
+  set order {}
+  set left $members
+  if {$previous eq ""} {
+    set previous [lindex $left 0]
+  }
+  while {[llength $left]} {
+    lassign [scan_position $previous south] x0 y0
+    set best -1
+    set best_distance 1e12
+    set index 0
+    foreach inst $left {
+      lassign [scan_position $inst south] x1 y1
+      set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set previous [lindex $left $best]
+    lappend order $previous
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
 proc stitch_scan_chains {report_file} {
   global scan_chains max_chain_length buffer_cell
   set block [ord::get_db_block]
@@ -95,19 +124,70 @@ proc stitch_scan_chains {report_file} {
     list $edge [tcl::mathop::+ {*}[lmap {bit pin} $pins {lindex [scan_position $pin $edge] 1}]]}]]
   set edge [lindex [lsort -real -stride 2 -index 1 $depths] 0]
 
-  # Strips and order
-  # Strips stand on the scan pin edge, and a chain runs out along one half
-  # of its strip and back along the other, so that both ends lie at the pins.
+  # Leaf groups
+  # Flops on one leaf clock net are kept together, so that a chain crosses
+  # from one leaf to another only once for each group. A hop between leaves
+  # sees their skew, which hold repair would otherwise pay in buffers.
   set chains {}
   dict for {clock flops} $domains {
-    set points [lsort -real -index 1 [lmap inst $flops {concat $inst [scan_position $inst $edge]}]]
+    set leaves {}
+    foreach inst $flops {
+      dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+    }
+    set groups {}
+    dict for {leaf members} $leaves {
+      set along 0.0
+      set depth 0.0
+      foreach inst $members {
+        lassign [scan_position $inst $edge] x y
+        set along [expr {$along + $x}]
+        set depth [expr {$depth + $y}]
+      }
+      set size [llength $members]
+      lappend groups [list $members [expr {$along / $size}] [expr {$depth / $size}]]
+    }
+    set groups [lsort -real -index 1 $groups]
+
+    # Strips and order
+    # Strips stand on the scan pin edge, and a chain runs out along one half
+    # of its strip and back along the other, so that both ends lie at the
+    # pins. Groups are cut at the strip's share of the flops.
     set strips [expr {int([dict get $counts $clock])}]
-    for {set strip 0} {$strip < $strips} {incr strip} {
-      set members [lrange $points [expr {$strip * [llength $points] / $strips}] \
-                     [expr {($strip + 1) * [llength $points] / $strips - 1}]]
-      set half [expr {[llength $members] / 2}]
-      set order [concat [scan_serpentine [lrange $members 0 $half-1] 1] \
-                        [scan_serpentine [lrange $members $half end] 0]]
+    set total [llength $flops]
+    set strip_groups [lrepeat $strips {}]
+    set taken 0
+    foreach group $groups {
+      set size [llength [lindex $group 0]]
+      set strip [expr {min($strips - 1, int(($taken + $size / 2.0) * $strips / $total))}]
+      lset strip_groups $strip [concat [lindex $strip_groups $strip] [list $group]]
+      incr taken $size
+    }
+    foreach members $strip_groups {
+      if {![llength $members]} {
+        error "scan: a chain of clock $clock got no flops"
+      }
+      set size [tcl::mathop::+ {*}[lmap group $members {llength [lindex $group 0]}]]
+      set halves {{} {}}
+      set taken 0
+      foreach group $members {
+        set half [expr {$taken + [llength [lindex $group 0]] / 2.0 < $size / 2.0 ? 0 : 1}]
+        lset halves $half [concat [lindex $halves $half] [list $group]]
+        incr taken [llength [lindex $group 0]]
+      }
+      set order {}
+      set previous {}
+      foreach half {0 1} {
+        set index 0
+        set points [lmap group [lindex $halves $half] {
+          list [incr index] [lindex $group 1] [lindex $group 2]
+        }]
+        foreach index [scan_serpentine $points [expr {!$half}]] {
+          foreach inst [scan_walk [lindex [lindex $halves $half] [expr {$index - 1}] 0] $previous] {
+            lappend order $inst
+            set previous $inst
+          }
+        }
+      }
 
       # A synchronizer's first stage (stage1_q of sync_2ff) can go metastable
       # in capture, so the last flop of the order that is not one ends the
@@ -115,7 +195,8 @@ proc stitch_scan_chains {report_file} {
       set last [llength $order]
       while {[incr last -1] > 0 && [string match $first_stage [[lindex $order $last] getName]]} {}
       set order [concat [lreplace $order $last $last] [lrange $order $last $last]]
-      lappend chains [list [lindex $members $half 1] $clock $order]
+      set along [expr {[tcl::mathop::+ {*}[lmap group $members {lindex $group 1}]] / [llength $members]}]
+      lappend chains [list $along $clock $order]
     }
   }
   set bits [lmap pin [lsort -real -index 1 [lmap {bit pin} $pins {
