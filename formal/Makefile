@@ -4,7 +4,7 @@
 # ============================================================================
 
 BUILD   ?= ../build/formal
-THREADS ?= 3
+THREADS ?= 4
 LIMIT   ?= 300
 
 RUMUR   := rumur --deadlock-detection stuck --pack-state off --threads $(THREADS)

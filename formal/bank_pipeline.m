@@ -12,13 +12,15 @@ const
   BANKS          : 2;
   LEVELS         : 2;     -- levels a side
   BUFFER         : 2;     -- contention buffer entries
-  SKID           : 4;     -- skid queue entries at each lane port
-  SKID_RESERVE   : 3;     -- free entries that keep a registered stop high
-  UPDATE_QUEUE   : 3;     -- bank updater queue, head in arbitration
+  SKID           : 5;     -- skid queue entries behind each bank port register
+  SKID_RESERVE   : 4;     -- free entries that keep a registered stop high
   HOLD           : 2;     -- per-key stall hold buffer
   UPDATER_MAX    : 2;     -- updater writes outstanding at once
   CONSUMER_RUN   : 2;     -- consumer reads of one bank in a row
-  WAIT_LIMIT     : LEVELS + 2;
+  -- A skid queue can run dry for SKID_RESERVE - 1 cycles after its stop
+  -- rises, and a side's last level, which can start a dispatch, comes that
+  -- much later.
+  WAIT_LIMIT     : LEVELS + SKID_RESERVE - 1;
   STARVE_LIMIT   : CONSUMER_RUN;
   DONE_LIMIT     : BUFFER * (CONSUMER_RUN + 1) + 2;
   NO_BANK        : BANKS; -- consumer idle, or no lane head
@@ -69,6 +71,11 @@ type
     request : request_t;
   end;
 
+  optional_word_t : record
+    valid : boolean;
+    word  : word_t;
+  end;
+
   lane_state_t : record
     books  : 0..2;
     slot   : array [0..1] of slot_t;
@@ -83,6 +90,11 @@ type
   skid_t : record
     count : 0..SKID;
     entry : array [0..SKID-1] of word_t;
+  end;
+
+  updater_skid_t : record
+    count : 0..SKID;
+    entry : array [0..SKID-1] of request_t;
   end;
 
   buffered_t : record
@@ -118,6 +130,7 @@ type
     lane         : array [lane_t] of lane_state_t;
 
     -- bank
+    port         : array [lane_t] of optional_word_t;
     skid         : array [lane_t] of skid_t;
     bank_ready   : array [lane_t] of boolean;
     rr           : lane_t;
@@ -129,9 +142,10 @@ type
     resume_hold  : array [lane_t] of boolean;
     done_track   : array [lane_t] of optional_slot_t;
     done_out     : array [lane_t] of optional_slot_t;
-    uq_count     : 0..UPDATE_QUEUE;
-    uq           : array [0..UPDATE_QUEUE-1] of request_t;
+    upd_port     : optional_request_t;
+    uq           : updater_skid_t;
     uq_ready     : boolean;
+    arbitration  : optional_request_t;
     upd_done     : optional_slot_t;
     pin          : array [bank_t] of pin_t;
     sram         : array [slot_t] of array [side_t] of array [level_t] of value_t;
@@ -214,10 +228,16 @@ begin
   if x.link.valid then
     count := count + counts(x.link.request, slot, stale_only);
   end;
-  for i : 0..UPDATE_QUEUE-1 do
-    if i < x.uq_count then
-      count := count + counts(x.uq[i], slot, stale_only);
+  if x.upd_port.valid then
+    count := count + counts(x.upd_port.request, slot, stale_only);
+  end;
+  for i : 0..SKID-1 do
+    if i < x.uq.count then
+      count := count + counts(x.uq.entry[i], slot, stale_only);
     end;
+  end;
+  if x.arbitration.valid then
+    count := count + counts(x.arbitration.request, slot, stale_only);
   end;
   for b : bank_t do
     if x.pin[b].kind = PIN_UPDATER then
@@ -251,10 +271,16 @@ begin
   if x.link.valid then
     age_request(x.link.request, slot);
   end;
-  for i : 0..UPDATE_QUEUE-1 do
-    if i < x.uq_count then
-      age_request(x.uq[i], slot);
+  if x.upd_port.valid then
+    age_request(x.upd_port.request, slot);
+  end;
+  for i : 0..SKID-1 do
+    if i < x.uq.count then
+      age_request(x.uq.entry[i], slot);
     end;
+  end;
+  if x.arbitration.valid then
+    age_request(x.arbitration.request, slot);
   end;
   for b : bank_t do
     if x.pin[b].kind = PIN_UPDATER then
@@ -276,10 +302,16 @@ begin
   if x.link.valid & x.link.request.slot = slot then
     x.link.request.stale := true;
   end;
-  for i : 0..UPDATE_QUEUE-1 do
-    if i < x.uq_count & x.uq[i].slot = slot then
-      x.uq[i].stale := true;
+  if x.upd_port.valid & x.upd_port.request.slot = slot then
+    x.upd_port.request.stale := true;
+  end;
+  for i : 0..SKID-1 do
+    if i < x.uq.count & x.uq.entry[i].slot = slot then
+      x.uq.entry[i].stale := true;
     end;
+  end;
+  if x.arbitration.valid & x.arbitration.request.slot = slot then
+    x.arbitration.request.stale := true;
   end;
   for b : bank_t do
     if x.pin[b].kind = PIN_UPDATER & x.pin[b].request.slot = slot then
@@ -292,6 +324,15 @@ end;
 -- Queues and grants
 -- ----------------------------------------------------------------------------
 procedure skid_pop(var q : skid_t);
+begin
+  for i : 0..SKID-2 do
+    q.entry[i] := q.entry[i+1];
+  end;
+  undefine q.entry[SKID-1];
+  q.count := q.count - 1;
+end;
+
+procedure updater_skid_pop(var q : updater_skid_t);
 begin
   for i : 0..SKID-2 do
     q.entry[i] := q.entry[i+1];
@@ -344,18 +385,15 @@ procedure grant_updater(var x : state_t; var used : bank_flags_t);
 var
   b : bank_t;
 begin
-  if x.uq_count > 0 then
-    b := bank_of(0, x.uq[0].level);
+  if x.arbitration.valid then
+    b := bank_of(0, x.arbitration.request.level);
     if !used[b] then
       used[b] := true;
       assert x.pin[b].kind = PIN_IDLE "two writers at one bank in one cycle";
       x.pin[b].kind := PIN_UPDATER;
-      x.pin[b].request := x.uq[0];
-      for i : 0..UPDATE_QUEUE-2 do
-        x.uq[i] := x.uq[i+1];
-      end;
-      undefine x.uq[UPDATE_QUEUE-1];
-      x.uq_count := x.uq_count - 1;
+      x.pin[b].request := x.arbitration.request;
+      undefine x.arbitration;
+      x.arbitration.valid := false;
     end;
   end;
 end;
@@ -493,12 +531,7 @@ begin
   undefine n.stall_in;
   n.stall_in.valid := false;
 
-  -- bank updater queue behind a registered stop
-  if s.link.valid then
-    assert n.uq_count < UPDATE_QUEUE "updater queue overflow";
-    n.uq[n.uq_count] := s.link.request;
-    n.uq_count := n.uq_count + 1;
-  end;
+  -- stall's copy of the bank's updater stop
   n.link_ready := s.uq_ready;
 
   -- lanes launch on their registered copy of ready
@@ -667,18 +700,49 @@ begin
   if aged = 0 then
     grant_updater(n, used);
   end;
-  n.uq_ready := UPDATE_QUEUE - n.uq_count >= SKID_RESERVE;
 
-  -- skid queues take the words launched last cycle
+  -- The arbitration register loads only when it was empty at the start of
+  -- the cycle, so a grant and a load never meet in one cycle.
+  if !s.arbitration.valid & s.uq.count > 0 then
+    n.arbitration.valid := true;
+    n.arbitration.request := n.uq.entry[0];
+    updater_skid_pop(n.uq);
+  end;
+
+  -- updater port register and skid queue
+  if s.upd_port.valid then
+    if n.uq.count = SKID then
+      error "updater skid queue overflow";
+    end;
+    n.uq.entry[n.uq.count] := s.upd_port.request;
+    n.uq.count := n.uq.count + 1;
+  end;
+  n.uq_ready := SKID - n.uq.count >= SKID_RESERVE;
+  undefine n.upd_port;
+  n.upd_port.valid := false;
+  if s.link.valid then
+    n.upd_port.valid := true;
+    n.upd_port.request := s.link.request;
+  end;
+
+  -- Lane port registers and skid queues. A word reaches its queue four edges
+  -- after the ready that let it go, so ready stays high only while four
+  -- entries are free.
   for k : lane_t do
-    if s.lane[k].sent then
+    if s.port[k].valid then
       if n.skid[k].count = SKID then
         error "skid queue overflow";
       end;
-      n.skid[k].entry[n.skid[k].count] := s.lane[k].word;
+      n.skid[k].entry[n.skid[k].count] := s.port[k].word;
       n.skid[k].count := n.skid[k].count + 1;
     end;
     n.bank_ready[k] := SKID - n.skid[k].count >= SKID_RESERVE;
+    undefine n.port[k];
+    n.port[k].valid := false;
+    if s.lane[k].sent then
+      n.port[k].valid := true;
+      n.port[k].word := s.lane[k].word;
+    end;
   end;
 
   -- decoder, header to the lane holding fewer books
@@ -773,6 +837,7 @@ begin
     s.lane[k].active := false;
     s.lane[k].sent := false;
     s.lane[k].ready := false;
+    s.port[k].valid := false;
     s.skid[k].count := 0;
     s.bank_ready[k] := false;
     s.trigger[k] := false;
@@ -785,8 +850,10 @@ begin
   s.rr := 0;
   s.buffer_count := 0;
   s.dispatching := false;
-  s.uq_count := 0;
+  s.upd_port.valid := false;
+  s.uq.count := 0;
   s.uq_ready := false;
+  s.arbitration.valid := false;
   s.upd_done.valid := false;
   for b : bank_t do
     s.pin[b].kind := PIN_IDLE;
@@ -818,7 +885,7 @@ begin
       end;
     end;
   end;
-  return s.uq_count > 0 & bank_of(0, s.uq[0].level) = b;
+  return s.arbitration.valid & bank_of(0, s.arbitration.request.level) = b;
 end;
 
 function legal(cons : 0..BANKS; start0 : boolean; start1 : boolean; aged : 0..1) : boolean;
@@ -826,7 +893,7 @@ begin
   return (cons = NO_BANK | (wanted(cons) & (!CONSUMER_LIMIT | cons != s.cons_last | s.cons_run < CONSUMER_RUN)))
        & (!start0 | (s.lane[0].books > 0 & !s.lane[0].active))
        & (!start1 | (s.lane[1].books > 0 & !s.lane[1].active))
-       & (aged = 0 | s.uq_count > 0);
+       & (aged = 0 | s.arbitration.valid);
 end;
 
 function can_update() : boolean;
