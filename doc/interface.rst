@@ -162,11 +162,12 @@ buffer, and requests for other slots pass it. A request for a slot that has a
 held request is held too, so requests to one slot complete in order. Held
 requests of a slot go on in order once its busy bit falls. A request that is
 not held but cannot go on in the cycle in which it is decided, because the
-bank's request queue is full, the engine's eight-entry record of requests on
-their way to the banks is full, or a held request leaves in that cycle, waits in the same buffer behind the older
-requests of its slot. The 32 entries include the two request registers at the
-port. ``upd_ready`` is low only while the hold buffer is full, while the engine
-is in reset, or while ``CONTROL.UPD_ENABLE`` is low.
+bank's updater stop is low, the engine's eight-entry record of requests on
+their way to the banks is full, or a held request leaves in that cycle, waits
+in the same buffer behind the older requests of its slot. The 32 entries
+include the two request registers at the port. ``upd_ready`` is low only while
+the hold buffer is full, while the engine is in reset, or while
+``CONTROL.UPD_ENABLE`` is low.
 
 The bank takes at most one updater request every two cycles. In revision A0
 lane writes and dispatches go first at every bank, so while rebuild traffic
@@ -301,7 +302,7 @@ Bit  Name          Set when
 2    ORPHAN        A level record for a slot with no open book was dropped
 3    OPEN_LIMIT    A header for a fifth open book closed the open book in the lowest-numbered lane
 4    RESTART       A header named a book that was still open
-5    HOLD_FULL     The hold buffer was full (busy slots or a full bank queue)
+5    HOLD_FULL     The hold buffer was full (busy slots or a stopped bank queue)
 6    Reserved      Reads 0
 7    Reserved      Reads 0 in revision A0, kept for revision A1
 ===  ============  ==========================================================
@@ -343,9 +344,12 @@ Pair                                Round trip
                                     cycles after ``rec_ready`` falls.
 ``wr_valid``, ``wr_ready``          ``wr_valid`` high in cycle *c* needs ``wr_ready`` high in
                                     cycle *c* - 2.
-``lane_wr_*``, ``upd_req_*``        The bank's skid queue takes every word that its ready
-                                    allowed up to three cycles back, so ready is high only
-                                    while at most one entry of four is used.
+``lane_wr_*``, ``upd_req_*``        A word reaches the bank's skid queue at the fourth edge
+                                    after the ready that allowed it was launched (ready
+                                    flop, sender's copy, sender's output register, bank
+                                    port register). The queue has five entries, and ready
+                                    is high only while at most one is used, so four stay
+                                    free for the words in flight.
 ==================================  ==========================================================
 
 ``sort_lane`` ports:

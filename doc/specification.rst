@@ -169,7 +169,7 @@ four-cycle rule of Interfaces, Section 7 can send before it sees a busy bit.
 A request that has left the stall is tracked in an eight-entry in-flight queue
 in request order. The bank reports requests on ``upd_done`` in the order in
 which it takes them, and each pulse retires the oldest entry. Eight entries
-cover the bank's four-entry queue, the registers on both sides and the return
+cover the bank's five-entry queue, the registers on both sides and the return
 of the done pulse.
 
 A header waits while an updater request for its slot has been transferred at

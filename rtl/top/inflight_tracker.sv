@@ -17,7 +17,7 @@ module inflight_tracker
   output logic [SLOTS-1:0]      pending
 );
 
-  // Eight covers the bank's four-entry queue, the ports on both sides and the
+  // Eight covers the bank's five-entry queue, the ports on both sides and the
   // done pulse's return, so that the limit does not slow a steady stream.
   localparam int ENTRIES    = 8;
   localparam int INDEX_BITS = 3;
