@@ -83,6 +83,21 @@ foreach port [lsort -unique $clock_ports] {
   lappend clock_nets [$net getName]
 }
 
+# A top's main clock is split into trunks, one for each free region.
+set trunks {}
+if {[llength $partition_masters]} {
+  source flow/clock_trunks.tcl
+  set main_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+  set trunks [build_clock_trunks $main_net $clock_root_buffer]
+  set tree_nets [lmap trunk [dict values $trunks] {[lindex $trunk 1] getName}]
+  foreach net $clock_nets {
+    if {$net ne [$main_net getName]} {
+      lappend tree_nets $net
+    }
+  }
+  set clock_nets $tree_nets
+}
+
 # Only the ungated nets get a tree. Each clock gate drives its own few
 # pins, which keeps the gates at the leaves, level with the registers that
 # launch their enables.
@@ -206,6 +221,10 @@ stitch_scan_chains $out_dir/scan_chains.txt
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
 read_constraints func
+set trunk_report {}
+if {[dict size $trunks]} {
+  set trunk_report [balance_clock_trunks $trunks $main_net $clock_root_buffer $clock_repeater]
+}
 set partition_report {}
 if {[llength $partitions]} {
   set partition_report [attach_partition_clocks $partitions $clock_repeater]
@@ -215,6 +234,19 @@ estimate_parasitics -placement
 unset_dont_use $hold_cells
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Hold repair takes one cell for the whole design, and a buffer gives about
+# 12 ps at FF. The first pass offers only the largest delay cell, about
+# 30 ps, so that an SRAM input takes two cells where it took five buffers.
+# The second pass offers every hold cell for the endpoints where setup left
+# no room for the large one.
+set hold_first_pass [get_lib_cells {*/BUF* */HB1xp67* */HB2xp67* */HB3xp67*}]
+set_dont_use $hold_first_pass
+repair_timing -hold -setup_margin 0 -hold_margin $hold_margin \
+  -max_buffer_percent 30
+unset_dont_use $hold_first_pass
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 repair_timing -hold -setup_margin 0 -hold_margin $hold_margin \
   -max_buffer_percent 30
 detailed_placement -max_displacement {1000 300}
@@ -236,4 +268,4 @@ report_checks -path_delay max -group_path_count 5 -scenes slow -digits 1 \
 report_checks -path_delay min -group_path_count 5 -scenes fast -digits 1 >> $report
 report_clock_skew -digits 1 >> $report
 write_flow_summary $out_dir/cts_report.txt [list memory_clocks [join $memory_report "\n  "] \
-  partition_clocks [join $partition_report "\n  "]]
+  clock_trunks [join $trunk_report "\n  "] partition_clocks [join $partition_report "\n  "]]
