@@ -10,6 +10,11 @@ FLOW_ROOT    ?= build/flow
 FLOW_DIR     := $(FLOW_ROOT)/$(LEVEL)
 FLOW_THREADS ?= 4
 
+# The final stage reads the routed database through a scripted repair of
+# slew, setup and hold (ECO=0 skips it).
+ECO          ?= 1
+ROUTED_DB     = $(FLOW_DIR)/$(if $(filter 1,$(ECO)),5_2_eco,5_route).odb
+
 export FLOW_THREADS
 export TMPDIR := /tmp
 
@@ -49,11 +54,12 @@ INPUTS_3_1_gplace  := flow/global_place.tcl flow/spares.tcl $(OPEN) $(FLOW_DIR)/
 INPUTS_3_place     := flow/place.tcl flow/layout_image.py $(OPEN) $(FLOW_DIR)/3_1_gplace.odb $(VIEWS)
 INPUTS_4_cts       := flow/backend.tcl flow/cts.tcl flow/clock_gates.tcl flow/partition_clocks.tcl flow/scan_stitch.tcl $(OPEN) $(FLOW_DIR)/3_place.odb $(VIEWS)
 INPUTS_5_route     := flow/backend.tcl flow/route.tcl $(OPEN) $(FLOW_DIR)/4_cts.odb $(VIEWS)
-INPUTS_6_final     := flow/backend.tcl flow/final.tcl $(OPEN) $(FLOW_DIR)/5_route.odb $(VIEWS)
+INPUTS_5_2_eco     := flow/backend.tcl flow/eco.tcl $(OPEN) $(FLOW_DIR)/5_route.odb $(VIEWS)
+INPUTS_6_final     := flow/backend.tcl flow/final.tcl $(OPEN) $(ROUTED_DB) $(VIEWS)
 INPUTS_gds         := flow/backend.tcl $(FLOW_DIR)/6_final.def $(GDS_PARTS)
 INPUTS_abstract    := flow/abstract.tcl $(OPEN) $(FLOW_DIR)/6_final.odb
 
-.PHONY: synth floorplan gplace place cts route final gds abstract partitions ci-flow ci-early model FORCE
+.PHONY: synth floorplan gplace place cts route eco final gds abstract partitions ci-flow ci-early model FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -65,7 +71,8 @@ $(FLOW_DIR)/3_1_gplace.stamp: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/3_1_gplace.odb
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/4_cts.odb
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_route.odb
+$(FLOW_DIR)/5_2_eco.stamp: $(FLOW_DIR)/5_route.odb
+$(FLOW_DIR)/6_final.stamp: $(ROUTED_DB)
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/abstract.stamp: $(FLOW_DIR)/6_final.odb
 
@@ -77,6 +84,7 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 gplace: $(FLOW_DIR)/3_1_gplace.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_2_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 abstract: $(FLOW_DIR)/$(LEVEL).lef
@@ -117,8 +125,12 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
 	$(call openroad_stage,5_route,flow/route.tcl)
 	cat $(FLOW_DIR)/groute_report.txt
 
+$(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_2_eco.stamp
+	$(call openroad_stage,5_2_eco,flow/eco.tcl)
+	cat $(FLOW_DIR)/eco_report.txt
+
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
-	$(call openroad_stage,6_final,flow/final.tcl)
+	$(call openroad_stage,6_final,flow/final.tcl,ROUTED_DB=$(ROUTED_DB))
 
 # KLayout finds the LEFs from the DEF's folder, so the technology file is
 # written there. The memories have no layout of their own.
@@ -203,7 +215,7 @@ LAYOUT_DB ?= $(FLOW_DIR)/6_final.odb
 # The top shifts through the partitions' own final netlists.
 SHIFT_LEVELS := $(if $(filter obr_engine,$(LEVEL)),$(LEVELS),$(LEVEL))
 
-.PHONY: scan-shift reset-xcheck layout-figures rebuild-rate flat-timing clock-report
+.PHONY: scan-shift reset-xcheck layout-figures rebuild-rate flat-timing clock-report bump-sources
 flat-timing:
 	FLAT_ROOT=$(FLOW_ROOT) FLAT_JOBS=$(FLOW_THREADS) scripts/flat_timing.sh timing
 
@@ -225,6 +237,12 @@ layout-figures:
 
 rebuild-rate:
 	scripts/rebuild_rate
+
+# Feed points of the top's IR analysis under its bump pads, from its grid
+bump-sources:
+	mkdir -p build/checks
+	BUMP_DB=$(FLOW_ROOT)/obr_engine/2_floorplan.odb BUMP_OUT=signoff/obr_engine.power.toml \
+	  $(OPENROAD) build/checks/bump_sources.log scripts/bump_sources.tcl
 
 # ----------------------------------------------------------------------------
 # Full build and sign-off
