@@ -25,19 +25,35 @@ add_pdn_connect -grid core_grid -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
-# Memory supply straps run on M4 across the macro. A memory draws about a
-# third of the block's power through its own few square microns, so its grid
-# takes M5 stripes three times as dense as the core's, each tied up to the
-# M6 straps that are the block's pins.
+# Memory supply straps run on M4 across the macro, and the core's M5
+# stripes drop onto them. The register file draws 4 mW through 280 um2,
+# over 1.4 W/mm2, so its grid takes M5 stripes three times as dense, each
+# tied up to the M6 straps that are the block's pins. The SRAMs draw about
+# half that density and keep the core's stripes, since M5 is the only
+# vertical layer that signals have over them.
+set dense_masters {fakeregfile_128x64}
 set memory_masters {}
+set dense_memories {}
 foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] ni $memory_masters} {
-    lappend memory_masters [$master getName]
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  } elseif {$master in $dense_masters} {
+    lappend dense_memories $master
+  } else {
+    lappend memory_masters $master
   }
 }
-define_pdn_grid -name memory_grid -voltage_domains CORE -macro \
-  -cells $memory_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid memory_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
-add_pdn_connect -grid memory_grid -layers {M4 M5}
-add_pdn_connect -grid memory_grid -layers {M5 M6}
+set memory_halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+if {[llength $memory_masters]} {
+  define_pdn_grid -name memory_grid -voltage_domains CORE -macro \
+    -cells [lsort -unique $memory_masters] -halo $memory_halo
+  add_pdn_connect -grid memory_grid -layers {M4 M5}
+}
+if {[llength $dense_memories]} {
+  define_pdn_grid -name dense_memory_grid -voltage_domains CORE -macro \
+    -cells [lsort -unique $dense_memories] -halo $memory_halo
+  add_pdn_stripe -grid dense_memory_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
+  add_pdn_connect -grid dense_memory_grid -layers {M4 M5}
+  add_pdn_connect -grid dense_memory_grid -layers {M5 M6}
+}
