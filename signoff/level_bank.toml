@@ -5,10 +5,14 @@
 include = "signoff/level_bank.limits.toml"
 design = "designs/level_bank.json"
 
+# The build folder; -D flow=... judges a build made in another folder.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/level_bank/1_synth.v"
-odb   = "build/flow/level_bank/6_final.odb"
-gds   = "build/flow/level_bank/6_final.gds"
+synth = "$flow/level_bank/1_synth.v"
+odb   = "$flow/level_bank/6_final.odb"
+gds   = "$flow/level_bank/6_final.gds"
 
 # Modes
 [[mode]]

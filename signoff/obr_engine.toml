@@ -2,7 +2,7 @@
 # obr_engine.toml
 # Sign-off configuration of the top level
 # ============================================================================
-include = "signoff/obr_engine.limits.toml"
+include = ["signoff/obr_engine.limits.toml", "signoff/obr_engine.power.toml"]
 design = "design.json"
 patience = 4
 

@@ -5,10 +5,14 @@
 include = "signoff/sort_lane.limits.toml"
 design = "designs/sort_lane.json"
 
+# The build folder; -D flow=... judges a build made in another folder.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/sort_lane/1_synth.v"
-odb   = "build/flow/sort_lane/6_final.odb"
-gds   = "build/flow/sort_lane/6_final.gds"
+synth = "$flow/sort_lane/1_synth.v"
+odb   = "$flow/sort_lane/6_final.odb"
+gds   = "$flow/sort_lane/6_final.gds"
 
 # Modes
 [[mode]]
