@@ -25,6 +25,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The tree's root nets carry a double-spacing rule. Where overflow cannot
+# be cleared, the global router drops these rules one net at a time, ten
+# passes each, which held the top for 45 minutes; without them it took two.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $out_dir/route_congestion.rpt -verbose
 
