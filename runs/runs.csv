@@ -17,3 +17,7 @@ sort_lane-05,sort_lane,2fada18 RTL with the flow of 4a061af,route and final,41.5
 sort_lane-06,sort_lane,b413276,signoff (OPEN: ir and electrical pending),41.7,,13.0,,0,2941.5,62.2,21317
 level_bank-06,level_bank,09e7d8c,global route (detailed route stopped),-111.2,-5830.4,-18.3,0,,5579.2,,39499
 obr_engine-05,obr_engine,09e7d8c on early views,place,-1304.2,-52660.3,-7.3,1289,,3241.6,,18067
+sort_lane-07,sort_lane,563d0c7,signoff (FAIL: electrical scan_en slew; ir pending rows stale),50.1,,12.9,,0,2865.2,62.0,20460
+obr_engine-06,obr_engine,172f9b1 RTL with the tree of a0c2067 on early views,global route (stopped),-117.7,,-81.1,1454,,3952.9,,24903
+level_bank-07,level_bank,a0c2067,cts and global route trial,-27.2,-1360.9,-3.6,43984,,5094.6,,33179
+level_bank-08,level_bank,fcd1a49,cts and global route trial,-27.2,-1360.9,-3.6,34520,,5094.6,,33179
