@@ -9,14 +9,16 @@ written into a `level_bank` partition of 16 single-port SRAMs, which the
 updater and the consumer also read. The block is built in ASAP7 for 1.0 GHz
 at the slow corner as a top and two hardened partition masters.
 
-The block is not signed off. In this first full pass the lane is routed,
-streamed and through a whole `signoff` run, whose only misses are listed in
-`signoff/pending`. The bank is globally routed, but its detailed route did
-not converge at its present density. The top is placed on the partitions'
-early views, where its clock-tree stage stops in hold repair. The bank's and
-the top's final databases, GDS and sign-off runs are still open.
+The block is not signed off. In this first full pass the lane master is
+routed, repaired by the scripted ECO stage, streamed and signed off
+(`SIGNOFF PASS`, run sort_lane-08). The bank's tree stage now needs 2,707 hold cells instead of 7,104,
+but its global route still overflows over the SRAM columns beside its
+centre spine, so it has no detailed route. The top's tree stage completes
+on clock trunks to its free regions, and its global route is held up by
+three nets that cross the bank. The bank's and the top's final databases,
+GDS and sign-off runs are still open.
 
-<img src="runs/sort_lane-06.png" width="360" alt="sort_lane routed: register file on the west edge, logic and straps over the core">
+<img src="runs/sort_lane-08.png" width="360" alt="sort_lane routed: register file on the west edge, logic and straps over the core">
 
 ## Targets and measured results
 
@@ -27,32 +29,33 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Rebuild rate, workload run | at least 3.0 levels per cycle | 3.127 | sort_lane-06 (bench of the sign-off run); `scripts/rebuild_rate` gives the same | `09e7d8c` RTL |
-| Bench runs, coverage | every run passes; 90% of lines and branches | all 12 runs (15 of 15 items); 100% and 100% | sort_lane-06 | `09e7d8c` RTL |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | pass (2 of 2 items) | sort_lane-06 | `09e7d8c` RTL |
-| `sort_lane` sign-off setup and hold, func and shift, SS and FF | 0 ps or more | setup +41.7 ps, hold +13.0 ps, 36 of 36 slack items | sort_lane-06 | layout of sort_lane-05 |
-| `sort_lane` DRC, LVS, routing | clean | DRC and LVS pass, 0 router violations | sort_lane-06 | |
-| `sort_lane` sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, IR and electrical open | sort_lane-06 | `b413276` |
-| `sort_lane` static IR drop | at most 0.5% a rail | 0.741% VDD, 0.733% VSS (pending) | sort_lane-06 | |
-| `sort_lane` electrical | Liberty's slew limits, a buffer at each port | spare inputs up to 0.57 ns, scan_out unbuffered (pending) | sort_lane-06 | |
-| `sort_lane` insertion delay | 150 ps at SS | 136 to 177 ps, mean 156 ps | sort_lane-05 | |
-| `level_bank` after tree and global route | 0 ps | tree -65.1 / hold -10.8 ps; global route -111.2 / hold -18.3 ps | level_bank-06 | `09e7d8c` |
-| `level_bank` insertion delay | 150 ps at SS | 233 to 328 ps | level_bank-06 | |
-| `obr_engine` placed on early views | | -1,304 ps from scan_in into the partitions before that setup was excepted in func mode, -7.3 ps on the next path; 1,289 global-route overflows | obr_engine-05 | `09e7d8c` |
-| SLVT share | at most 28% of cells | lane 7.2%, bank 5.8%, top 4.7% | sort_lane-05, level_bank-06, obr_engine-05 | |
-| Spares | at least 2% of area, every point within 30 um | lane 2.20% / 29.0 um routed; bank 2.63% / 22.0 um and top 3.30% / 14.5 um placed (level_bank-05, obr_engine-04) | `make layout-figures` on sort_lane-05 and the placed databases | `b413276` |
-| Utilization | 56% at the start | lane 62.2% routed | `make layout-figures` on sort_lane-05 | |
-| Scan chains | at most 600 flops and one clock a chain | lane 8 x 411-412, bank 10 x 561-562, top 9 x 555-556 and 1 x 55 on `reg_clk` | stitch reports of sort_lane-05, level_bank-06, obr_engine-05 | `09e7d8c` |
-| Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (`make scan-shift`); bank 10 of 10 on its clock-tree netlist; top 52 of 52 on netlists stitched from earlier placed databases | sort_lane-06, level_bank-06; `scripts/scan_shift.py` | `44eaf48` |
-| Total placed cells | about 125,000 | 4 x 21,317 + 39,499 + 18,067 = 142,834 (lane routed, bank at global route, top placed) | runs above | |
+| Rebuild rate, workload run | at least 3.0 levels per cycle | 3.127 | sort_lane-08 (bench of the sign-off run); `scripts/rebuild_rate` gives the same | `172f9b1` RTL |
+| Bench runs, coverage | every run passes; 90% of lines and branches | 15 of 15 items; 100% and 100% | sort_lane-08 | `172f9b1` RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% and 95.0% | sort_lane-08 | `172f9b1` RTL |
+| `sort_lane` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable | sort_lane-08 | layout of sort_lane-07 (flow `563d0c7`), ECO and final of `5c6e7e7` |
+| `sort_lane` setup and hold, func and shift, SS, TT and FF | 0 ps or more | setup +50.2 ps, hold +15.0 ps, 36 of 36 slack items | sort_lane-08 | |
+| `sort_lane` DRC, LVS, routing, electrical | clean | pass, 0 router violations; scan-enable slew repaired by the ECO (214 misses to 0) | sort_lane-08 | |
+| `sort_lane` static IR drop | at most 0.5% a rail | 0.321% VDD, 0.345% VSS | sort_lane-08 | `563d0c7` grid |
+| `sort_lane` insertion delay and skew | 150 ps at SS | mean latency 201.9 ps, skew 34.2 ps, port skew 17.9 ps (sign-off figures) | sort_lane-08 | |
+| `level_bank` tree stage | 0 ps | setup -27.2 ps, hold -3.6 ps, 2,707 hold cells (7,104 before) | level_bank-07 | `a0c2067` |
+| `level_bank` global route | no overflow | 34,520 overflows on M3 and M5 over the inner SRAM columns; not routable at this floorplan | level_bank-08 | `fcd1a49` |
+| `level_bank` insertion delay | 150 ps at SS | 233 to 328 ps (early view of level_bank-06) | level_bank-06 | |
+| `obr_engine` tree stage on early views | 0 ps | setup -64.1 ps, hold -54.2 ps, 4,888 hold buffers; trunks at 528 ps | obr_engine-06 | `a0c2067` |
+| `obr_engine` global route | no overflow | 1,041 overflows in a trial without clock rules, 765 of them on three nets that cross the bank | obr_engine-06 | `57039b2` |
+| SLVT share | at most 28% of cells | lane 7.5% routed, bank 6.0% and top 4.5% after the tree | `make layout-figures` on sort_lane-08; level_bank-07, obr_engine-06 | |
+| Spares | at least 2% of area, every point within 30 um | lane 2.97% / 30.0 um routed; bank 2.63% / 22.0 um and top 3.30% / 14.5 um placed (level_bank-05, obr_engine-04); top 4.41% / 13.5 um placed (obr_engine-06) | `make layout-figures` on sort_lane-08 | |
+| Utilization | 56% at the start | lane 60.7% routed (`make layout-figures`), 62.1% by sign-off's count | sort_lane-08 | |
+| Scan chains | at most 600 flops and one clock a chain | lane 8 x 407-417, bank 10 x 554-570, top 9 x 553-560 and 1 x 55 on `reg_clk` | stitch reports of sort_lane-07, level_bank-07, obr_engine-06 | `563d0c7` |
+| Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (`make scan-shift`); bank 10 of 10 on its clock-tree netlist; top 52 of 52 on netlists stitched from earlier placed databases | sort_lane-08, level_bank-06; `scripts/scan_shift.py` | |
+| Total placed cells | about 125,000 | 4 x 20,506 + 33,179 + 24,903 = 140,106 (lane routed, bank and top after the tree) | runs above | |
 | Setup and hold, `level_bank` and `obr_engine` sign-off | clean | not run | | |
-| Static IR drop at the top | 2.5% a rail | not run | | |
+| Static IR drop at the top | 2.5% a rail | not run; feed points under the bump pads are in `signoff/obr_engine.power.toml` (`make bump-sources`) | | |
 
 `DEPTH` was set to 32 from the first synthesis of every level
 (`runs/depth.rst`). The protocol model of the bank's ordering runs in 16
-configurations (`make model`, about 20 minutes, outside CI); with the design's
-rules none finds an error (`doc/protocol_model.rst`). The model was not run
-again after the bank's skid queues took their port register.
+configurations (`make model`, about 26 minutes on 4 threads, outside CI),
+with the skid queues' port register and five entries; with the design's
+rules none finds an error (`doc/protocol_model.rst`).
 
 ## RTL freeze
 
@@ -62,38 +65,39 @@ bank's skid queues register their port words, and the bank keeps one reset
 register for each slice and unit. A later RTL change needs a reason from a
 report, a review or a failing test. The top's outline at the specification's
 56% utilization of its strips is 345.76 x 217.08 um, 75,058 um2 (run
-obr_engine-05).
+obr_engine-05). One change followed, at commit `172f9b1`: the decoder opens
+a lane-word clock gate on a chosen word rather than on its go decision,
+which obr_engine-05 showed 275 ps short of the gate's setup after repair.
 
 ## Open items
 
-- `level_bank`: detailed routing, final database, GDS, views and sign-off.
-  Its first detailed pass reached 48,566 violations at 80% of the die: with
-  7,104 hold buffers the bank stands at about 64% of its free area and M3 at
-  64% of its global capacity. Its tree puts port registers up to 50 ps from
-  the mean clock at FF, so 0 ps minimum input delay costs hold buffers that
-  setup at SS cannot pay (-65.1 ps after the tree). A larger outline and a
-  tree with less spread between gated and ungated registers come next.
-- `obr_engine`: its clock-tree stage stops in hold repair (RSZ-0060 after
-  7,839 buffers, -70.1 ps left), and setup stands at -275.3 ps on the
-  decoder's steering into the lane-word gate enables. Routing, GDS and
-  sign-off follow. Its placement shows 1,289 global-route overflows in the
-  channels.
-- `sort_lane` IR drop (0.74% against 0.5%) at the register file, and the
-  electrical misses: spare groups share one tie cell, and the scan_out ports
-  have no buffer. Each is a row in `signoff/pending`. The flow now gives
-  every spare cell its own tie and buffers each scan_out, which takes effect
-  at the lane's next build.
-- No scripted ECO stage has run on a routed database yet.
-- The partitions' insertion delays (156 ps and about 280 ps) exceed the
-  specification's 150 ps.
-- The top's power grid differs from the specification's strap plan
-  (obr_engine-01), and its drop has not been analysed against bump sources.
+- `level_bank`: its global route overflows 34,520 times on M3 and M5 over
+  the two SRAM columns beside the centre spine (level_bank-08), where M5 is
+  the only vertical layer and the spine serves eight slices. A floorplan
+  with a spine beside every column and slice write data registered near
+  its column come next; the 56% starting utilization leaves no room to
+  widen the spines. Detailed route, final database, GDS, views and sign-off
+  follow.
+- `obr_engine`: two chains of long-wire buffers from a west lane to the
+  decoder's logic in the south-east strip were placed straight across the
+  bank, and one scan hop crosses it between the strips; these three nets
+  hold 765 of the 1,041 global-route overflows. The north clock trunk is
+  528 ps deep at SS. Routing, GDS, sign-off and IR against the bump feed
+  points follow, and the top's grid still differs from the specification's
+  strap plan (obr_engine-01).
+- The top still runs on early partition views. Its timing views must be
+  rewritten from the routed lane and, once routed, the bank.
+- The partitions' insertion delays (lane 202 ps mean by sign-off, bank
+  about 280 ps) exceed the specification's 150 ps.
 - Flat timing (`make flat-timing`) and the clock report have run only on
   placed stand-in netlists, since only the lane has a final netlist.
-- Five mutants survived at `1949d5d` (26 of 30 and 19 of 20 caught). By
-  reasoning, none can change a port.
+- Three mutants survive in the lane's draw (sort_lane-08): a constant bit of
+  the merge's layout select and two reset terms, in the conversion
+  buffer's write and a sorter's gate enable.
 - In revision A0 the updater has the lowest bank priority and one request in
   arbitration at a time, so its throughput is low under full rebuild load.
+- The protocol model never fills a skid queue's fifth entry at its size,
+  so it does not show that five entries and a reserve of four are needed.
 
 ## Repository
 
@@ -105,7 +109,7 @@ obr_engine-05).
 | `formal/` | Murphi models of the level bank's ordering protocol |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and per-level settings |
-| `scripts/` | Project checks: floorplan, scan shift, flat timing and clocks, four-state reset, layout figures, rebuild rate |
+| `scripts/` | Project checks: floorplan, scan shift, flat timing and clocks, four-state reset, layout figures, rebuild rate; the top's bump feed points |
 | `signoff/` | Sign-off configurations and copies of the locked limits |
 | `doc/` | Specification, interfaces, protocol model, design review, integration notes |
 | `runs/` | Table of runs, run records, layout pictures and report excerpts |
@@ -122,11 +126,13 @@ level off; the project's own scripts cover only what it does not measure.
 ## Use
 
 ```
-make synth|floorplan|gplace|place|cts|route|final|gds|abstract LEVEL=sort_lane|level_bank|obr_engine
+make synth|floorplan|gplace|place|cts|route|eco|final|gds|abstract LEVEL=sort_lane|level_bank|obr_engine
+make final ECO=0           # final stage straight from the routed database
 make handoff LEVEL=...     # GDS, LEF, Liberty, netlist, SPEF and SDC of one level
 make signoff               # every level to GDS, sign-off of each, and the project checks
 make scan-shift|layout-figures LEVEL=...
 make flat-timing clock-report reset-xcheck rebuild-rate
+make bump-sources          # the top's IR feed points from its floorplan
 make ci-flow      # sort_lane through global placement, with the flow's checks
 make ci-early     # signoff --early on every level
 make model        # Murphi models
