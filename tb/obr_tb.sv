@@ -1642,10 +1642,39 @@ module obr_tb;
     book.add(1, 32'd4, 32'd87, 12'd17);
     book.build();
     books.push_back(book);
+
+    // Full sides whose last level takes the worst offset in range, so that
+    // its sort key is all ones like an empty entry. Whole sorters of dropped
+    // levels put empty entries beside it in the merge.
+    book = new(8, 32'(rng.range(1 << 21, 1 << 30)));
+    for (int index = 0; index < DEPTH; index++) begin
+      if (index == DEPTH - 1) begin
+        book.add_offset(0, OFFSET_MIN, 32'd88, 12'd18);
+        book.add_offset(1, OFFSET_MAX, 32'd89, 12'd19);
+        continue;
+      end
+      if (index < 3 * SORTER_ENTRIES) begin
+        book.add_offset(0, rng.chance(50) ? OFFSET_MAX + rng.range(1, 1000)
+                                          : OFFSET_MIN - rng.range(1, 1000),
+                        random_quantity(), random_count());
+      end else begin
+        book.add_offset(0, rng.range(-100, 100), random_quantity(), random_count());
+      end
+      if (index >= SORTER_ENTRIES && index < 3 * SORTER_ENTRIES) begin
+        book.add_offset(1, rng.chance(50) ? OFFSET_MAX + rng.range(1, 1000)
+                                          : OFFSET_MIN - rng.range(1, 1000),
+                        random_quantity(), random_count());
+      end else begin
+        book.add_offset(1, rng.range(-100, 100), random_quantity(), random_count());
+      end
+    end
+    book.build();
+    books.push_back(book);
+
     books.push_back(near_full_book(9));
     host_gap_percent = 10;
     rebuild(books, "out-of-range levels", 8000);
-    sweep(32'h0000_7e00, "books with out-of-range levels");
+    sweep(32'h0000_7f00, "books with out-of-range levels");
     expect_status(ST_RANGE, "out-of-range levels set STATUS.RANGE");
     expect_status(ST_RANGE, "STATUS.RANGE stays set when read");
     reg_write_word(REG_STATUS, 32'h0);
@@ -1846,6 +1875,8 @@ module obr_tb;
     logic [ADDR_BITS-1:0] settled;
     upd_request_t         request;
     int                   unique_book;
+    obr_book              book;
+    obr_item              item;
 
     for (int slot = 16; slot < 24; slot++) begin
       books.push_back(near_full_book(slot));
@@ -1984,6 +2015,46 @@ module obr_tb;
     wait_quiet("after SNAP_ENABLE", 4000);
     sweep(32'h4000_0000, "book after SNAP_ENABLE returns");
     report_case("register write during core reset made after it", errors_before);
+
+    // Every lane holds an open bid side in its sorters, and no insert is in
+    // progress when the reset comes, so only the reset can empty them. The
+    // lost levels beat every level of the books that follow.
+    errors_before = board.errors;
+    for (int slot = 24; slot < 28; slot++) begin
+      book = new(slot, 32'(rng.range(1 << 21, 1 << 30)));
+      for (int index = 0; index < DEPTH; index++) begin
+        book.add_offset(0, 400000 + rng.range(0, 1000), random_quantity(), random_count());
+      end
+      book.add_offset(1, 5, 32'd1, 12'd1);
+      book.build();
+      book.uncertain = 1'b1;
+      item = new();
+      for (int index = 0; index <= DEPTH - SORTER_ENTRIES / 2; index++) begin
+        item.add_record(book.records[index], book);
+      end
+      host_items.push_back(item);
+    end
+    while (!host_idle()) begin
+      @(posedge core_clk);
+    end
+    cycles(40);
+    if (busy_mask[27:24] != 4'hf) begin
+      fail($sformatf("busy_mask %08h with four open books in slots 24 to 27", busy_mask));
+    end
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    cycles(RESET_GRACE + 10);
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    lost_books.delete();
+    books.delete();
+    for (int slot = 24; slot < 28; slot++) begin
+      books.push_back(make_book(slot, rng.range(1, SORTER_ENTRIES), rng.range(1, SORTER_ENTRIES), 100));
+    end
+    rebuild(books, "books after a reset with open sides", 4000);
+    sweep(32'h0f00_0000, "books after a reset with open sides");
+    expect_status('0, "STATUS after a reset with open sides");
+    report_case("core reset with levels in every sorter, short books after it", errors_before);
   endtask
 
   // ==========================================================================
