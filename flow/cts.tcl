@@ -236,17 +236,19 @@ unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Hold repair takes one cell for the whole design, and a buffer gives about
-# 12 ps at FF. The first pass offers only the largest delay cell, about
-# 30 ps, so that an SRAM input takes two cells where it took five buffers.
-# The second pass offers every hold cell for the endpoints where setup left
-# no room for the large one.
-set hold_first_pass [get_lib_cells {*/BUF* */HB1xp67* */HB2xp67* */HB3xp67*}]
-set_dont_use $hold_first_pass
-repair_timing -hold -setup_margin 0 -hold_margin $hold_margin \
-  -max_buffer_percent 30
-unset_dont_use $hold_first_pass
-set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
+# 12 ps at FF. Where a level sets hold_first_pass, a first pass offers only
+# the largest delay cell, about 30 ps, so that an SRAM input takes two cells
+# where it took five buffers. The second pass offers every hold cell for the
+# endpoints where setup left no room for the large one.
+if {[info exists hold_first_pass] && $hold_first_pass} {
+  set small_hold_cells [get_lib_cells {*/BUF* */HB1xp67* */HB2xp67* */HB3xp67*}]
+  set_dont_use $small_hold_cells
+  repair_timing -hold -setup_margin 0 -hold_margin $hold_margin \
+    -max_buffer_percent 30
+  unset_dont_use $small_hold_cells
+  set_dont_use $dont_use_cells
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -setup_margin 0 -hold_margin $hold_margin \
   -max_buffer_percent 30
 detailed_placement -max_displacement {1000 300}

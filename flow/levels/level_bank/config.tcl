@@ -37,6 +37,14 @@ set place_density      0.65
 set spare_pitch        30.0
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# The SRAM inputs need about 50 ps of hold each, which the large delay
+# cell gives in two steps. The lane's small hops do not take it (its
+# setup fell from +57.0 to +3.0 ps).
+set hold_first_pass  1
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 set min_routing_layer  M2
