@@ -40,14 +40,14 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `level_bank` tree stage | 0 ps | setup -27.2 ps, hold -3.6 ps, 2,707 hold cells (7,104 before) | level_bank-07 | `a0c2067` |
 | `level_bank` global route | no overflow | 34,520 overflows on M3 and M5 over the inner SRAM columns; not routable at this floorplan | level_bank-08 | `fcd1a49` |
 | `level_bank` insertion delay | 150 ps at SS | 233 to 328 ps (early view of level_bank-06) | level_bank-06 | |
-| `obr_engine` tree stage on early views | 0 ps | setup -64.1 ps, hold -54.2 ps, 4,888 hold buffers; trunks at 528 ps | obr_engine-06 | `a0c2067` |
+| `obr_engine` tree stage on early views | 0 ps | setup -64.1 ps, hold -54.2 ps with 4,888 hold buffers; with the large-cell first pass -64.1 ps, hold -52.0 ps, 780 hold cells; trunks at 528 ps | obr_engine-06, obr_engine-07 | `a0c2067`, `57039b2` |
 | `obr_engine` global route | no overflow | 1,041 overflows in a trial without clock rules, 765 of them on three nets that cross the bank | obr_engine-06 | `57039b2` |
 | SLVT share | at most 28% of cells | lane 7.5% routed, bank 6.0% and top 4.5% after the tree | `make layout-figures` on sort_lane-08; level_bank-07, obr_engine-06 | |
 | Spares | at least 2% of area, every point within 30 um | lane 2.97% / 30.0 um routed; bank 2.63% / 22.0 um and top 3.30% / 14.5 um placed (level_bank-05, obr_engine-04); top 4.41% / 13.5 um placed (obr_engine-06) | `make layout-figures` on sort_lane-08 | |
 | Utilization | 56% at the start | lane 60.7% routed (`make layout-figures`), 62.1% by sign-off's count | sort_lane-08 | |
 | Scan chains | at most 600 flops and one clock a chain | lane 8 x 407-417, bank 10 x 554-570, top 9 x 553-560 and 1 x 55 on `reg_clk` | stitch reports of sort_lane-07, level_bank-07, obr_engine-06 | `563d0c7` |
 | Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (`make scan-shift`); bank 10 of 10 on its clock-tree netlist; top 52 of 52 on netlists stitched from earlier placed databases | sort_lane-08, level_bank-06; `scripts/scan_shift.py` | |
-| Total placed cells | about 125,000 | 4 x 20,506 + 33,179 + 24,903 = 140,106 (lane routed, bank and top after the tree) | runs above | |
+| Total placed cells | about 125,000 | 4 x 20,506 + 33,179 + 22,106 = 137,309 (lane routed, bank and top after the tree) | sort_lane-08, level_bank-07, obr_engine-07 | |
 | Setup and hold, `level_bank` and `obr_engine` sign-off | clean | not run | | |
 | Static IR drop at the top | 2.5% a rail | not run; feed points under the bump pads are in `signoff/obr_engine.power.toml` (`make bump-sources`) | | |
 
@@ -85,6 +85,11 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
   528 ps deep at SS. Routing, GDS, sign-off and IR against the bump feed
   points follow, and the top's grid still differs from the specification's
   strap plan (obr_engine-01).
+- The large-cell hold pass is set for the bank and the top only
+  (sort_lane-09 showed its cost to the lane's setup). The signed-off lane
+  of sort_lane-08 was built before that setting existed, and its route
+  before clock nets lost their non-default rules, so a clean `make`
+  rebuilds a lane that is not bit for bit the signed-off one.
 - The top still runs on early partition views. Its timing views must be
   rewritten from the routed lane and, once routed, the bank.
 - The partitions' insertion delays (lane 202 ps mean by sign-off, bank
