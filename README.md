@@ -81,8 +81,9 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
 - `obr_engine`: two chains of long-wire buffers from a west lane to the
   decoder's logic in the south-east strip were placed straight across the
   bank, and one scan hop crosses it between the strips; these three nets
-  hold 765 of the 1,041 global-route overflows. The north clock trunk is
-  528 ps deep at SS. Routing, GDS, sign-off and IR against the bump feed
+  hold 765 of the 1,041 global-route overflows, and the route stage's design
+  repair on global-route parasitics did not finish its first pass in 40
+  minutes (obr_engine-07). The north clock trunk is 528 ps deep at SS. Routing, GDS, sign-off and IR against the bump feed
   points follow, and the top's grid still differs from the specification's
   strap plan (obr_engine-01).
 - The large-cell hold pass is set for the bank and the top only
