@@ -11,9 +11,9 @@ at the slow corner as a top and two hardened partition masters.
 
 The block is not signed off. In this first full pass the lane master is
 routed, repaired by the scripted ECO stage, streamed and signed off
-(`SIGNOFF PASS`, run sort_lane-08). The bank's tree stage now needs 2,707 hold cells instead of 7,104,
-but its global route still overflows over the SRAM columns beside its
-centre spine, so it has no detailed route. The top's tree stage completes
+(`SIGNOFF PASS`, run sort_lane-08). The bank's tree stage now needs 2,707
+hold cells instead of 7,104, but its global route still overflows over the
+SRAM columns beside its centre spine, so it has no detailed route. The top's tree stage completes
 on clock trunks to its free regions, and its global route is held up by
 three nets that cross the bank. The bank's and the top's final databases,
 GDS and sign-off runs are still open.
@@ -31,7 +31,7 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 |---|---|---|---|---|
 | Rebuild rate, workload run | at least 3.0 levels per cycle | 3.127 | sort_lane-08 (bench of the sign-off run); `scripts/rebuild_rate` gives the same | `172f9b1` RTL |
 | Bench runs, coverage | every run passes; 90% of lines and branches | 15 of 15 items; 100% and 100% | sort_lane-08 | `172f9b1` RTL |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% and 95.0% | sort_lane-08 | `172f9b1` RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | lane draw 93.3% and 95.0% (sort_lane-08), then 96.7% and 100% with the bench of `57bcdab`; top draw 86.7% and 95.0% | sort_lane-08; `signoff run --only design,bench,coverage,mutants` on both configurations at `57bcdab` | `172f9b1` RTL |
 | `sort_lane` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable | sort_lane-08 | layout of sort_lane-07 (flow `563d0c7`), ECO and final of `5c6e7e7` |
 | `sort_lane` setup and hold, func and shift, SS, TT and FF | 0 ps or more | setup +50.2 ps, hold +15.0 ps, 36 of 36 slack items | sort_lane-08 | |
 | `sort_lane` DRC, LVS, routing, electrical | clean | pass, 0 router violations; scan-enable slew repaired by the ECO (214 misses to 0) | sort_lane-08 | |
