@@ -97,9 +97,16 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
   about 280 ps) exceed the specification's 150 ps.
 - Flat timing (`make flat-timing`) and the clock report have run only on
   placed stand-in netlists, since only the lane has a final netlist.
-- Three mutants survive in the lane's draw (sort_lane-08): a constant bit of
-  the merge's layout select and two reset terms, in the conversion
-  buffer's write and a sorter's gate enable.
+- Mutant survivors at `57bcdab`: in the lane's draw only the conversion
+  buffer's reset term, which adds one write of a lost level's word that
+  every later read overwrites first (argued equivalent, not proved by the
+  tool). In the top's draw the same mutant in another lane, and four more
+  without a test yet: the consumer's return-gate enable, a bit of the
+  updater's beyond-`DEPTH` check, a bit of the contention buffer's
+  occupancy, and a lane buffer's read enable held high.
+- The testbench's reference model does not count out-of-range levels
+  toward a side's 32 levels, as interface Section 6 requires; no present
+  run has such a side.
 - In revision A0 the updater has the lowest bank priority and one request in
   arbitration at a time, so its throughput is low under full rebuild load.
 - The protocol model never fills a skid queue's fifth entry at its size,
