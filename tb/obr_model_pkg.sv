@@ -171,7 +171,8 @@ package obr_model_pkg;
       predict();
     endfunction
 
-    // Stable insertion sort of the kept levels, best price first
+    // Stable insertion sort of the kept levels, best price first. Levels
+    // dropped for their offset still count toward the side's DEPTH records.
     function void predict();
       longint offsets[$];
       int     arrival[$];
@@ -183,10 +184,10 @@ package obr_model_pkg;
         arrival.delete();
         foreach (levels[side][index]) begin
           offset = longint'({32'd0, levels[side][index].price}) - longint'({32'd0, reference});
-          if (offset < OFFSET_MIN || offset > OFFSET_MAX) begin
-            range_error = 1;
-          end else if (offsets.size() == DEPTH) begin
+          if (index >= DEPTH) begin
             depth_error = 1;
+          end else if (offset < OFFSET_MIN || offset > OFFSET_MAX) begin
+            range_error = 1;
           end else begin
             int place;
             place = offsets.size();

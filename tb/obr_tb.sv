@@ -1604,6 +1604,7 @@ module obr_tb;
     int          matched;
     int          cut;
     longint      start;
+    logic [31:0] expected;
 
     // out-of-range levels, one of them carrying the end marker of each side
     errors_before = board.errors;
@@ -1697,6 +1698,64 @@ module obr_tb;
     reg_write_word(REG_STATUS, ST_DEPTH);
     expect_status('0, "STATUS.DEPTH cleared");
     report_case("side longer than DEPTH", errors_before);
+
+    // Out-of-range levels count toward the side's DEPTH records. The levels
+    // after the DEPTH-th record carry the best prices, so a lane that kept
+    // them would show them at level 0.
+    errors_before = board.errors;
+    books.delete();
+    book = new(17, 32'(rng.range(1 << 21, 1 << 30)));
+    for (int index = 0; index < DEPTH + 4; index++) begin
+      if (index >= DEPTH) begin
+        book.add_offset(0, 5000 + index, random_quantity(), random_count());
+      end else if (index % 7 == 3) begin
+        book.add_offset(0, OFFSET_MAX + rng.range(1, 1000), random_quantity(), random_count());
+      end else begin
+        book.add_offset(0, rng.range(-100, 100), random_quantity(), random_count());
+      end
+    end
+    for (int index = 0; index < DEPTH + 3; index++) begin
+      if (index == DEPTH - 1 || index == DEPTH + 1) begin
+        book.add_offset(1, OFFSET_MIN - rng.range(1, 1000), random_quantity(), random_count());
+      end else if (index >= DEPTH) begin
+        book.add_offset(1, -5000 - index, random_quantity(), random_count());
+      end else begin
+        book.add_offset(1, rng.range(-100, 100), random_quantity(), random_count());
+      end
+    end
+    book.build();
+    books.push_back(book);
+
+    // a bid side whose first DEPTH records are all out of range
+    book = new(18, 32'(rng.range(1 << 21, 1 << 30)));
+    for (int index = 0; index < DEPTH + 3; index++) begin
+      if (index < DEPTH) begin
+        book.add_offset(0, rng.chance(50) ? OFFSET_MAX + rng.range(1, 1000)
+                                          : OFFSET_MIN - rng.range(1, 1000),
+                        random_quantity(), random_count());
+      end else begin
+        book.add_offset(0, rng.range(-100, 100), random_quantity(), random_count());
+      end
+    end
+    for (int index = 0; index < 5; index++) begin
+      book.add_offset(1, rng.range(-100, 100), random_quantity(), random_count());
+    end
+    book.build();
+    books.push_back(book);
+
+    expected = '0;
+    foreach (books[index]) begin
+      expected |= books[index].depth_error ? ST_DEPTH : '0;
+      expected |= books[index].range_error ? ST_RANGE : '0;
+    end
+    rebuild(books, "out-of-range levels beyond DEPTH", 6000);
+    sweep(32'h0006_0000, "books with out-of-range levels among DEPTH records");
+    $display("NOTE host_errors: slot 17 keeps %0d bids and %0d asks, slot 18 keeps %0d bids",
+             books[0].kept[0], books[0].kept[1], books[1].kept[0]);
+    expect_status(expected, "out-of-range levels past DEPTH set STATUS.DEPTH and STATUS.RANGE");
+    reg_write_word(REG_STATUS, ST_DEPTH | ST_RANGE);
+    expect_status('0, "STATUS.DEPTH and STATUS.RANGE cleared");
+    report_case("out-of-range levels count toward a side's DEPTH records", errors_before);
 
     // a level record for a slot with no open book
     errors_before = board.errors;
