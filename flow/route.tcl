@@ -34,8 +34,23 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+utl::teeStringBegin
 global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $out_dir/route_congestion.rpt -verbose
+set route_log [utl::teeStringEnd]
+
+# Repair and detailed routing on an overflowing global route take hours
+# and cannot end clean, so the stage stops here with the routed database.
+set overflow -1
+foreach line [split $route_log "\n"] {
+  if {[regexp {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s+/\s+[0-9]+\s+/\s+([0-9]+)} $line -> total]} {
+    set overflow $total
+  }
+}
+if {$overflow != 0} {
+  write_db $out_dir/5_1_groute_overflow.odb
+  error "global route left $overflow overflows (see route_congestion.rpt)"
+}
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
