@@ -13,10 +13,6 @@ set_dont_use $dont_use_cells
 # ----------------------------------------------------------------------------
 # Placement without pins, then pins, then placement with them
 # ----------------------------------------------------------------------------
-# A level may fence groups of cells first (flow/levels/LEVEL/regions.tcl).
-if {[file exists flow/levels/$level/regions.tcl]} {
-  source flow/levels/$level/regions.tcl
-}
 global_placement -skip_io -density $place_density
 source flow/levels/$level/pins.tcl
 

@@ -24,3 +24,4 @@ level_bank-08,level_bank,fcd1a49,cts and global route trial,-27.2,-1360.9,-3.6,3
 sort_lane-08,sort_lane,563d0c7 layout with the ECO and final of 5c6e7e7,eco and signoff (PASS),50.2,,15.0,,0,2870.0,62.1,20506
 sort_lane-09,sort_lane,5c6e7e7,route eco and final (not signed off),8.9,0.0,14.7,,0,2845.1,,19907
 obr_engine-07,obr_engine,57039b2 on early views,route (stopped in repair after global route),-106.5,,-75.2,1051,,3809.9,,22106
+level_bank-09,level_bank,75a0911,place and global route trial (bands dropped),-10.3,-12.0,-7.3,55277,,4569.8,60.3,29570
