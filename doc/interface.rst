@@ -147,7 +147,8 @@ leave a book to be replayed.
 A level record for a slot with no open book is dropped and sets
 ``STATUS.ORPHAN``. A level record beyond the ``DEPTH``-th of its side is
 dropped and sets ``STATUS.DEPTH``. Level records dropped for their offset
-count toward that limit.
+count toward that limit. A record beyond the ``DEPTH``-th sets only
+``STATUS.DEPTH``, whatever its offset.
 
 7 Updater port
 ==============
@@ -182,6 +183,10 @@ that race the busy bits then never fill the hold buffer on their own.
 Requests to different slots can complete out of order. Reads and writes to
 one slot complete in the order in which they were transferred.
 
+While ``upd_rvalid`` is low, ``upd_raddr`` and ``upd_rdata`` hold the last
+response, and they are zero after a core reset until the first one. The
+updater must sample them only with ``upd_rvalid``.
+
 An access to a level at or above ``DEPTH`` reaches no bank. A write is dropped
 and a read returns zero.
 
@@ -192,7 +197,8 @@ A read is made by ``cons_valid`` high with ``cons_addr``. There is no ready.
 The word is launched on ``cons_rdata`` with ``cons_rvalid`` high at the sixth
 edge after the edge that sampled the request, so a read sampled at edge *E* is
 sampled by the consumer at edge *E* + 7. A read of a level at or above
-``DEPTH`` returns zero.
+``DEPTH`` returns zero. While ``cons_rvalid`` is low, ``cons_rdata`` holds the
+last word, and it is zero after a core reset until the first read returns.
 
 Consumer reads have priority at every bank. The consumer must not read one
 bank in more than four consecutive cycles. A fifth consecutive cycle with a

@@ -97,16 +97,17 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
   about 280 ps) exceed the specification's 150 ps.
 - Flat timing (`make flat-timing`) and the clock report have run only on
   placed stand-in netlists, since only the lane has a final netlist.
-- Mutant survivors at `57bcdab`: in the lane's draw only the conversion
-  buffer's reset term, which adds one write of a lost level's word that
-  every later read overwrites first (argued equivalent, not proved by the
-  tool). In the top's draw the same mutant in another lane, and four more
-  without a test yet: the consumer's return-gate enable, a bit of the
-  updater's beyond-`DEPTH` check, a bit of the contention buffer's
-  occupancy, and a lane buffer's read enable held high.
-- The testbench's reference model does not count out-of-range levels
-  toward a side's 32 levels, as interface Section 6 requires; no present
-  run has such a side.
+- Mutant survivors at `72fc7ba` (`signoff run --only
+  lock,design,bench,coverage,mutants`, 26 of 30 and 19 of 20 in the top's
+  draw): each is argued equivalent under legal stimulus, none proved by the
+  tool. The conversion buffer's reset term (in the lane's draw too) adds one
+  write of a lost level's word that every later read overwrites first. The
+  consumer's return-gate enable differs only after a core reset shorter than
+  the four cycles of interface Section 10 (seen with a one-cycle pulse in a
+  scratch simulation). Bit 1 of the updater's beyond-`DEPTH` check cannot
+  move a 6-bit level across 32, and bit 2 of the contention buffer's
+  three-entry count is always zero. A lane buffer's read enable held high
+  only adds reads whose words are overwritten before any launch uses them.
 - In revision A0 the updater has the lowest bank priority and one request in
   arbitration at a time, so its throughput is low under full rebuild load.
 - The protocol model never fills a skid queue's fifth entry at its size,
