@@ -20,8 +20,15 @@ repair_tie_fanout -separation 2 [get_lib_pins */$tie_low_cell/L]
 repair_tie_fanout -separation 2 [get_lib_pins */$tie_high_cell/H]
 
 # The placer's trial repairs are dropped, so that this database holds the
-# synthesized netlist and its spares only.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+# synthesized netlist and its spares only. A level that sets
+# place_routability also has cells inflated where the placer's congestion
+# estimate runs high.
+set place_options {}
+if {[info exists place_routability] && $place_routability} {
+  lappend place_options -routability_driven
+}
+global_placement -timing_driven {*}$place_options -keep_resize_below_overflow 0 \
+  -density $place_density
 
 # ----------------------------------------------------------------------------
 # Spares

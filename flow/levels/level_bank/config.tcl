@@ -32,6 +32,11 @@ set pdn_script         flow/pdn_partition.tcl
 # ----------------------------------------------------------------------------
 set place_density      0.65
 
+# The centre spine's top, beside the inner columns' top memories, and its
+# middle at the lane pins' height hold the global route's overflow
+# (level_bank-10), so cells are spread where the estimate is crowded.
+set place_routability  1
+
 # Groups whose cell centre falls on a memory move to a spine, so the grid is
 # finer than the 42 um that an open core allows.
 set spare_pitch        30.0
@@ -51,6 +56,11 @@ set min_routing_layer  M2
 set max_routing_layer  M6
 set pin_layers_h       {M4}
 set pin_layers_v       {M5}
+
+# M5 is the only vertical layer over the memories, and its adjustment there
+# cost 48,000 of its tracks; taken off over them, the tree stage's global
+# route fell from 2,041 to 1,270 overflows (level_bank-10).
+set macro_route_layers {M5}
 
 # ----------------------------------------------------------------------------
 # Hardened blocks placed at this level
