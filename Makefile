@@ -29,7 +29,10 @@ RTL_level_bank := rtl/obr_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/leve
 RTL_obr_engine := rtl/obr_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/sort_lane/*.sv) \
                   $(wildcard rtl/level_bank/*.sv) $(wildcard rtl/top/*.sv)
 
-SETTINGS       := flow/platform.tcl $(wildcard flow/levels/$(LEVEL)/*.tcl)
+# A level's route settings are read by the route stage only, so that a
+# change to them restarts the flow there.
+ROUTE_SETTINGS := $(wildcard flow/levels/$(LEVEL)/route_settings.tcl)
+SETTINGS       := flow/platform.tcl $(filter-out $(ROUTE_SETTINGS),$(wildcard flow/levels/$(LEVEL)/*.tcl))
 SDC            := constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
 OPEN           := flow/open.tcl $(SETTINGS) $(SDC)
 
@@ -53,7 +56,7 @@ INPUTS_2_floorplan := flow/floorplan.tcl $(PDN) $(OPEN) $(FLOW_DIR)/1_synth.v $(
 INPUTS_3_1_gplace  := flow/global_place.tcl flow/spares.tcl $(OPEN) $(FLOW_DIR)/2_floorplan.odb $(VIEWS)
 INPUTS_3_place     := flow/place.tcl flow/layout_image.py $(OPEN) $(FLOW_DIR)/3_1_gplace.odb $(VIEWS)
 INPUTS_4_cts       := flow/backend.tcl flow/cts.tcl flow/clock_gates.tcl flow/partition_clocks.tcl flow/scan_stitch.tcl $(OPEN) $(FLOW_DIR)/3_place.odb $(VIEWS)
-INPUTS_5_route     := flow/backend.tcl flow/route.tcl $(OPEN) $(FLOW_DIR)/4_cts.odb $(VIEWS)
+INPUTS_5_route     := flow/backend.tcl flow/route.tcl $(ROUTE_SETTINGS) $(OPEN) $(FLOW_DIR)/4_cts.odb $(VIEWS)
 INPUTS_5_2_eco     := flow/backend.tcl flow/eco.tcl $(OPEN) $(FLOW_DIR)/5_route.odb $(VIEWS)
 INPUTS_6_final     := flow/backend.tcl flow/final.tcl $(OPEN) $(ROUTED_DB) $(VIEWS)
 INPUTS_gds         := flow/backend.tcl $(FLOW_DIR)/6_final.def $(GDS_PARTS)

@@ -4,6 +4,9 @@
 # ============================================================================
 
 source flow/open.tcl
+if {[file exists flow/levels/$level/route_settings.tcl]} {
+  source flow/levels/$level/route_settings.tcl
+}
 read_corner_views
 read_db $out_dir/4_cts.odb
 set ::clock_tree_built 1
@@ -20,6 +23,9 @@ unset_dont_use $hold_cells
 # more of them to the detailed router. At 0.45 and 0.30 the bank's global
 # route still overflowed after 13 extra passes.
 set route_adjustments {M2 0.30 M3 0.20 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+if {[info exists route_adjustment_overrides]} {
+  set route_adjustments [dict merge $route_adjustments $route_adjustment_overrides]
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
@@ -105,7 +111,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::teeStringBegin
-global_route -congestion_iterations 10 -allow_congestion \
+set route_iterations 10
+if {[info exists global_route_iterations]} {
+  set route_iterations $global_route_iterations
+}
+global_route -congestion_iterations $route_iterations -allow_congestion \
   -congestion_report_file $out_dir/route_congestion.rpt -verbose
 set route_log [utl::teeStringEnd]
 
