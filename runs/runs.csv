@@ -26,3 +26,4 @@ sort_lane-09,sort_lane,5c6e7e7,route eco and final (not signed off),8.9,0.0,14.7
 obr_engine-07,obr_engine,57039b2 on early views,route (stopped in repair after global route),-106.5,,-75.2,1051,,3809.9,,22106
 level_bank-09,level_bank,75a0911,place and global route trial (bands dropped),-10.3,-12.0,-7.3,55277,,4569.8,60.3,29570
 level_bank-10,level_bank,fcd1a49 tree stage with the route stage of 57039b2 and 0167d0b,global route trials (rules removed; M5 off the memories),-27.2,-1360.9,-3.6,1270,,5094.6,,33179
+sort_lane-10,sort_lane,fa7f5f7 clean folder,gds and signoff (PASS),47.8,0.0,15.0,0,0,2869.6,60.7,20506
