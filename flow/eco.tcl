@@ -95,8 +95,10 @@ if {$setup_before >= 0 && $hold_before >= $hold_margin && $slew_before == 0} {
 # Repair
 # ----------------------------------------------------------------------------
 remove_fillers
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $clock_min_layer-$max_routing_layer
+
+# The incremental route takes the route stage's adjustments, so that the
+# patch is not routed into room that the stage kept for the detailed router.
+source flow/route_layers.tcl
 global_route -start_incremental
 set pins_before [net_pins $block]
 set cells_before {}
