@@ -10,15 +10,15 @@ updater and the consumer also read. The block is built in ASAP7 for 1.0 GHz
 at the slow corner as a top and two hardened partition masters.
 
 The block is not signed off. In this first full pass the lane master is
-routed, repaired by the scripted ECO stage, streamed and signed off
-(`SIGNOFF PASS`, run sort_lane-08). The bank's tree stage now needs 2,707
-hold cells instead of 7,104, but its global route still overflows over the
-SRAM columns beside its centre spine, so it has no detailed route. The top's tree stage completes
-on clock trunks to its free regions, and its global route is held up by
-three nets that cross the bank. The bank's and the top's final databases,
-GDS and sign-off runs are still open.
+routed, repaired by the scripted ECO stage, streamed and signed off, and a
+clean rebuild in an empty folder with the committed flow signs off too
+(`SIGNOFF PASS`, run sort_lane-10). The bank's global route now ends with
+no overflow (level_bank-11), but the incremental route after repair stops
+with a router error, so the bank has no detailed route yet. The top's
+placement no longer sends nets across the bank (obr_engine-08). The bank's
+and the top's final databases, GDS and sign-off runs are still open.
 
-<img src="runs/sort_lane-08.png" width="360" alt="sort_lane routed: register file on the west edge, logic and straps over the core">
+<img src="runs/sort_lane-10.png" width="360" alt="sort_lane routed: register file on the west edge, logic and straps over the core">
 
 ## Targets and measured results
 
@@ -29,24 +29,24 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Rebuild rate, workload run | at least 3.0 levels per cycle | 3.127 | sort_lane-08 (bench of the sign-off run); `scripts/rebuild_rate` gives the same | `172f9b1` RTL |
-| Bench runs, coverage | every run passes; 90% of lines and branches | 15 of 15 items; 100% and 100% | sort_lane-08 | `172f9b1` RTL |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | lane draw 93.3% and 95.0% (sort_lane-08), then 96.7% and 100% with the bench of `57bcdab`; top draw 86.7% and 95.0% | sort_lane-08; `signoff run --only design,bench,coverage,mutants` on both configurations at `57bcdab` | `172f9b1` RTL |
-| `sort_lane` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable | sort_lane-08 | layout of sort_lane-07 (flow `563d0c7`), ECO and final of `5c6e7e7` |
-| `sort_lane` setup and hold, func and shift, SS, TT and FF | 0 ps or more | setup +50.2 ps, hold +15.0 ps, 36 of 36 slack items | sort_lane-08 | |
-| `sort_lane` DRC, LVS, routing, electrical | clean | pass, 0 router violations; scan-enable slew repaired by the ECO (214 misses to 0) | sort_lane-08 | |
-| `sort_lane` static IR drop | at most 0.5% a rail | 0.321% VDD, 0.345% VSS | sort_lane-08 | `563d0c7` grid |
-| `sort_lane` insertion delay and skew | 150 ps at SS | mean latency 201.9 ps, skew 34.2 ps, port skew 17.9 ps (sign-off figures) | sort_lane-08 | |
-| `level_bank` tree stage | 0 ps | setup -27.2 ps, hold -3.6 ps, 2,707 hold cells (7,104 before) | level_bank-07 | `a0c2067` |
-| `level_bank` global route | no overflow | 34,520 overflows on M3 and M5 over the inner SRAM columns; not routable at this floorplan | level_bank-08 | `fcd1a49` |
+| Rebuild rate, workload run | at least 3.0 levels per cycle | 3.127 | sort_lane-10 (bench of the sign-off run); `scripts/rebuild_rate` gives the same | `172f9b1` RTL |
+| Bench runs, coverage | every run passes; 90% of lines and branches | lane 15 of 15 items, top 16 of 16; 100% and 100% | sort_lane-10; CI test command at `72fc7ba` | `172f9b1` RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | lane draw 96.7% and 100% (sort_lane-10); top draw 86.7% and 95.0% (CI test command at `72fc7ba`, 531 s); every survivor argued equivalent (Open items) | sort_lane-10; `signoff run --only lock,design,bench,coverage,mutants` | `172f9b1` RTL, bench `72fc7ba` |
+| `sort_lane` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; a clean rebuild of the committed flow | sort_lane-10 (sort_lane-08 before) | flow `fa7f5f7` |
+| `sort_lane` setup and hold, func and shift, SS, TT and FF | 0 ps or more | setup +47.8 ps, hold +15.0 ps, 36 of 36 slack items | sort_lane-10 | |
+| `sort_lane` DRC, LVS, routing, electrical | clean | pass, 0 router violations; the ECO repaired 151 slew misses with 44 cells | sort_lane-10 | |
+| `sort_lane` static IR drop | at most 0.5% a rail | 0.321% VDD, 0.345% VSS | sort_lane-10 | `563d0c7` grid |
+| `sort_lane` insertion delay and skew | 150 ps at SS | mean latency 209.8 ps, skew 33.2 ps, port skew 15.6 ps (sign-off figures) | sort_lane-10 | |
+| `level_bank` tree stage | 0 ps | setup -19.9 ps, hold -5.0 ps, 33,272 cells | level_bank-11 | `0167d0b` |
+| `level_bank` global route | no overflow | 0 overflows in 30 passes (41 minutes); setup -73.7 ps and hold +10.7 ps after repair on its parasitics; the incremental route after repair stopped with GRT-0228 | level_bank-11 | `81d063f` |
 | `level_bank` insertion delay | 150 ps at SS | 233 to 328 ps (early view of level_bank-06) | level_bank-06 | |
 | `obr_engine` tree stage on early views | 0 ps | setup -64.1 ps, hold -54.2 ps with 4,888 hold buffers; with the large-cell first pass -64.1 ps, hold -52.0 ps, 780 hold cells; trunks at 528 ps | obr_engine-06, obr_engine-07 | `a0c2067`, `57039b2` |
 | `obr_engine` global route | no overflow | 1,041 overflows in a trial without clock rules, 765 of them on three nets that cross the bank | obr_engine-06 | `57039b2` |
-| SLVT share | at most 28% of cells | lane 7.5% routed, bank 6.0% and top 4.5% after the tree | `make layout-figures` on sort_lane-08; level_bank-07, obr_engine-06 | |
-| Spares | at least 2% of area, every point within 30 um | lane 2.97% / 30.0 um routed; bank 2.63% / 22.0 um and top 3.30% / 14.5 um placed (level_bank-05, obr_engine-04); top 4.41% / 13.5 um placed (obr_engine-06) | `make layout-figures` on sort_lane-08 | |
-| Utilization | 56% at the start | lane 60.7% routed (`make layout-figures`), 62.1% by sign-off's count | sort_lane-08 | |
+| SLVT share | at most 28% of cells | lane 7.5% routed, bank 5.9% and top 5.1% after the tree | `make layout-figures` on sort_lane-10; level_bank-11, obr_engine-08 | |
+| Spares | at least 2% of area, every point within 30 um | lane 2.97% / 30.0 um routed; bank 2.63% / 22.0 um and top 3.30% / 14.5 um placed (level_bank-05, obr_engine-04); top 4.41% / 13.5 um placed (obr_engine-06) | `make layout-figures` on sort_lane-10 | |
+| Utilization | 56% at the start | lane 60.7% routed (`make layout-figures`); bank 61.2% placed | sort_lane-10, level_bank-11 | |
 | Scan chains | at most 600 flops and one clock a chain | lane 8 x 407-417, bank 10 x 554-570, top 9 x 553-560 and 1 x 55 on `reg_clk` | stitch reports of sort_lane-07, level_bank-07, obr_engine-06 | `563d0c7` |
-| Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (`make scan-shift`); bank 10 of 10 on its clock-tree netlist; top 52 of 52 on netlists stitched from earlier placed databases | sort_lane-08, level_bank-06; `scripts/scan_shift.py` | |
+| Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (`make scan-shift`, sort_lane-10); bank 10 of 10 on its clock-tree netlist; top 52 of 52 on netlists stitched from earlier placed databases | sort_lane-08, level_bank-06; `scripts/scan_shift.py` | |
 | Total placed cells | about 125,000 | 4 x 20,506 + 33,179 + 22,106 = 137,309 (lane routed, bank and top after the tree) | sort_lane-08, level_bank-07, obr_engine-07 | |
 | Setup and hold, `level_bank` and `obr_engine` sign-off | clean | not run | | |
 | Static IR drop at the top | 2.5% a rail | not run; feed points under the bump pads are in `signoff/obr_engine.power.toml` (`make bump-sources`) | | |
@@ -71,30 +71,25 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
 
 ## Open items
 
-- `level_bank`: its global route overflows 34,520 times on M3 and M5 over
-  the two SRAM columns beside the centre spine (level_bank-08), where M5 is
-  the only vertical layer and the spine serves eight slices. A floorplan
-  with a spine beside every column and slice write data registered near
-  its column come next; the 56% starting utilization leaves no room to
-  widen the spines. Detailed route, final database, GDS, views and sign-off
-  follow.
-- `obr_engine`: two chains of long-wire buffers from a west lane to the
-  decoder's logic in the south-east strip were placed straight across the
-  bank, and one scan hop crosses it between the strips; these three nets
-  hold 765 of the 1,041 global-route overflows, and the route stage's design
-  repair on global-route parasitics did not finish its first pass in 40
-  minutes (obr_engine-07). The north clock trunk is 528 ps deep at SS. Routing, GDS, sign-off and IR against the bump feed
-  points follow, and the top's grid still differs from the specification's
-  strap plan (obr_engine-01).
-- The large-cell hold pass is set for the bank and the top only
-  (sort_lane-09 showed its cost to the lane's setup). The signed-off lane
-  of sort_lane-08 was built before that setting existed, and its route
-  before clock nets lost their non-default rules, so a clean `make`
-  rebuilds a lane that is not bit for bit the signed-off one.
-- The top still runs on early partition views. Its timing views must be
-  rewritten from the routed lane and, once routed, the bank.
-- The partitions' insertion delays (lane 202 ps mean by sign-off, bank
-  about 280 ps) exceed the specification's 150 ps.
+- `level_bank`: the global route of level_bank-11 ends with no overflow
+  (M5 kept off the memories, M6 unadjusted, M2 0.25, M3 0.15, 30 passes),
+  but after repair on its parasitics (setup -73.7 ps, 16 endpoints) the
+  incremental route stopped with GRT-0228, a usage wrap in the router. The
+  repaired database must be routed again from scratch. The worst paths are
+  the slices' write data, whose channels reach all sixteen slices.
+  Fencing each spine's select logic into a band made routing worse
+  (level_bank-09). Detailed route, final database, GDS, views and sign-off
+  follow. In level_bank-08's tree stage about 730 of the hold cells mended the skew between the
+  skid queues' port registers and their gated entries, and about 1,500 the
+  memories' 50 ps input hold.
+- `obr_engine`: see obr_engine-08 for the placement without bank
+  crossings, the chains per strip and the shorter trunks. Routing, GDS,
+  sign-off and IR against the bump feed points follow, and the top's grid
+  still differs from the specification's strap plan (obr_engine-01).
+- The top still runs on the bank's early views (from its tree stage). Its
+  timing views must be rewritten from the routed bank.
+- The partitions' insertion delays (lane 210 ps mean by sign-off in
+  sort_lane-10, bank about 280 ps) exceed the specification's 150 ps.
 - Flat timing (`make flat-timing`) and the clock report have run only on
   placed stand-in netlists, since only the lane has a final netlist.
 - Mutant survivors at `72fc7ba` (`signoff run --only
