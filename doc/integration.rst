@@ -70,9 +70,9 @@ table.
 =====  =====  =========================================================================
 Edge   Pins   Ports
 =====  =====  =========================================================================
-South  698    ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_en``,
-              ``scan_in``, ``scan_out``, ``snap_``, ``reg_``
-North  266    ``upd_``, ``busy_mask``, ``cons_``
+South  684    ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_en``,
+              ``scan_in`` and ``scan_out`` except bits 8 to 2, ``snap_``, ``reg_``
+North  280    ``upd_``, ``busy_mask``, ``cons_``, ``scan_in[8:2]``, ``scan_out[8:2]``
 =====  =====  =========================================================================
 
 The snapshot source (the host replay buffer) should sit next to the south edge,
@@ -101,7 +101,8 @@ concatenated. The chains of each level are given in the following table.
 ==========================  ===========  ============
 Chains                      Bits         Clock
 ==========================  ===========  ============
-Top, own logic (9 chains)   8 to 0       ``core_clk``
+Top, north strip (7)        8 to 2       ``core_clk``
+Top, south strip (2)        1 to 0       ``core_clk``
 Top, register handshake     9            ``reg_clk``
 ``u_lane0``                 17 to 10     ``core_clk``
 ``u_lane1``                 25 to 18     ``core_clk``

@@ -32,8 +32,8 @@ Port                      Dir   Width  Edge      Function
 ``reg_clk``               in    1      south     Register port clock, 100 MHz
 ``reg_rst_n``             in    1      south     Register port reset, active low
 ``scan_en``               in    1      south     Scan shift enable
-``scan_in``               in    52     south     Scan chain inputs
-``scan_out``              out   52     south     Scan chain outputs
+``scan_in``               in    52     south     Scan chain inputs, bits 8 to 2 on the north edge
+``scan_out``              out   52     south     Scan chain outputs, bits 8 to 2 on the north edge
 ``snap_valid``            in    1      south     Snapshot beat valid
 ``snap_ready``            out   1      south     Snapshot beat ready
 ``snap_data``             in    512    south     Four snapshot records

@@ -623,6 +623,12 @@ M5 and M7 give 10 / 0.036 + 10 / 0.048 + 10 / 0.064 = 277 + 208 + 156 = 641
 vertical tracks, and the top can also route M7 over the lanes. The lane write
 buses cross the channel horizontally between facing pins.
 
+No horizontal layer crosses a partition, so a top net between the west and
+east sides runs through a strip. A net that joins the two sides of the bank
+and has a pin more than 20 um from either strip gets a repeater at the foot
+of that pin's channel before placement repair, and repair then buffers a leg
+along the channel and a leg along the strip.
+
 3.6 Pins
 --------
 
@@ -632,10 +638,10 @@ and west edges of the top carry no pins, because they abut neighbours.
 ================  ===============================  =====  ========  ===========================
 Level             Edge                             Pins   Layers    Ports
 ================  ===============================  =====  ========  ===========================
-``obr_engine``    south                            698    M5, M7    ``snap_``, ``reg_``, clocks,
+``obr_engine``    south                            684    M5, M7    ``snap_``, ``reg_``, clocks,
                                                                     resets, scan
-``obr_engine``    north                            266    M5, M7    ``upd_``, ``busy_mask``,
-                                                                    ``cons_``
+``obr_engine``    north                            280    M5, M7    ``upd_``, ``busy_mask``,
+                                                                    ``cons_``, scan bits 8 to 2
 ``sort_lane``     east, south half (R0 frame)      189    M4, M6    all
 ``level_bank``    west, y from 42.5 to 137.5       158    M4, M6    lanes 0 and 1
 ``level_bank``    east, y from 42.5 to 137.5       158    M4, M6    lanes 2 and 3
@@ -717,7 +723,16 @@ flops at their pins, and the chip enable controls each access. The top builds
 its tree from the ``core_clk`` pin to the partitions' clock pins and its own
 registers, using the partitions' Liberty views, which carry their insertion
 delay. It balances its registers to the partitions' mean sink arrival, and a
-path between levels then sees the same clock at both ends. Each memory clock
+path between levels then sees the same clock at both ends.
+
+The top's registers stand in the free regions around the partitions. The
+``core_clk`` pin drives one root buffer beside it, and the root feeds a trunk
+buffer for each region and a repeater chain to each partition's clock pin.
+Every trunk and chain runs along a strip and up or down one channel, never
+across a partition, with a repeater every 60 um. Each region gets its own
+tree under its trunk, and the trunks are delayed to the latest one. Each
+partition's chain is then lengthened until its pin plus the view's insertion
+delay meets the mean clock arrival of the top's registers. Each memory clock
 pin is taken off the clock before the tree is built and then joins it on the
 nearest ungated net above the leaf that clocks its pin flops. ``reg_clk`` has a
 small separate tree in the south strip and is not balanced with ``core_clk``.
@@ -801,6 +816,14 @@ out to top ports rather than concatenated, with the bits of ``scan_in`` and
 synchronizer's first stage, because that flop can go metastable in capture.
 In shift mode ``scan_en`` is high, all clock gates are open through their test
 enable, and both clocks run at 10 ns.
+
+Each chain of the top stays in one strip, with its ports on that strip's
+edge, so that no hop crosses the bank. The north strip, which holds the
+stall's hold buffer, takes seven chains (bits 8 to 2), and the south strip
+takes two (bits 1 and 0) beside the ``reg_clk`` chain on bit 9. Chains are
+cut at whole clock leaves, so a strip is filled to 97% of its chains'
+capacity, and the south flops nearest the north that do not fit join one
+north chain.
 
 The chains and their capacity are given in the following table, with the scan
 flops as stitched by location before the clock trees (runs sort_lane-05,

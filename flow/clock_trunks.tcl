@@ -70,14 +70,109 @@ proc region_of {x y regions} {
   return $best
 }
 
-# Splits the port net's sinks by region under one trunk buffer each, placed
-# at the region's sink centroid. Returns {region net ...}.
-proc build_clock_trunks {port_net buffer_cell} {
+# The port drives one root buffer beside its pin, and the root drives every
+# trunk and partition chain, so that the port's modelled driver sees one
+# input pin rather than their wires.
+proc build_clock_root {port_net buffer_cell} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] clock_root]
+  set net [odb::dbNet_create $block clock_root_net]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $net
+  set box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  return $net
+}
+
+# A clock wire between two points in um runs through the free column that
+# makes it shortest: along the first point's y to the column, up or down the
+# column, and along the second point's y, where neither horizontal leg may
+# cross a partition. Repeaters on the straight line would be legalized into
+# whichever channel lies nearest. Returns the corners {x y ...}.
+proc clock_path {from to} {
+  global partition_masters
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $partition_masters} {
+      set box [$inst getBBox]
+      lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+  set path [list $x0 $y0 $x1 $y1]
+  set shortest 1e12
+  foreach region [free_regions] {
+    lassign $region name left bottom right top
+    if {![string match column* $name]} {
+      continue
+    }
+    set x [expr {($left + $right) / 2.0}]
+    set blocked 0
+    foreach {a b y} [list $x0 $x $y0 $x $x1 $y1] {
+      foreach box $boxes {
+        lassign $box u0 v0 u1 v1
+        if {min($a, $b) < $u1 - 1.0 && max($a, $b) > $u0 + 1.0 && $y > $v0 && $y < $v1} {
+          set blocked 1
+        }
+      }
+    }
+    set length [expr {abs($x0 - $x) + abs($y1 - $y0) + abs($x1 - $x)}]
+    if {!$blocked && $length < $shortest} {
+      set shortest $length
+      set path [list $x0 $y0 $x $y0 $x $y1 $x1 $y1]
+    }
+  }
+  return $path
+}
+
+proc path_length {path} {
+  set length 0.0
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+# Point {x y} at a share of a path's length
+proc path_point {path share} {
+  set left [expr {$share * [path_length $path]}]
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$left <= $step && $step > 0} {
+      set part [expr {$left / $step}]
+      return [list [expr {$x0 + $part * ($x1 - $x0)}] [expr {$y0 + $part * ($y1 - $y0)}]]
+    }
+    set left [expr {$left - $step}]
+  }
+  lrange $path end-1 end
+}
+
+proc driver_point {net} {
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  list [microns $x] [microns $y]
+}
+
+# Splits the root net's sinks by region under one trunk buffer each, placed
+# at the region's sink centroid, and feeds each trunk from the root through
+# repeaters every 60 um of its path. Returns {region {buffer net sinks} ...}.
+proc build_clock_trunks {root_net buffer_cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set regions [free_regions]
   set sinks {}
-  foreach iterm [$port_net getITerms] {
+  foreach iterm [$root_net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
@@ -101,11 +196,27 @@ proc build_clock_trunks {port_net buffer_cell} {
       $iterm disconnect
       $iterm connect $net
     }
-    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm A] connect $root_net
     [$buffer findITerm Y] connect $net
     $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
     $buffer setPlacementStatus PLACED
     dict set trunks $region [list $buffer $net [llength $pins]]
+  }
+
+  # Spines
+  set root_point [driver_point $root_net]
+  dict for {region trunk} $trunks {
+    lassign $trunk buffer
+    lassign [[$buffer findITerm A] getAvgXY] found x y
+    set path [clock_path $root_point [list [microns $x] [microns $y]]]
+    set stages [expr {int([path_length $path] / 60.0)}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set input [$buffer findITerm A]
+      insert_buffer -buffer_cell $buffer_cell -net [[$input getNet] getName] -load_pins [list [$buffer getName]/A] \
+        -location [path_point $path [expr {double($stage) / ($stages + 1)}]] \
+        -buffer_name clock_spine_${region}_$stage -net_name clock_spine_${region}_net$stage
+    }
+    dict set trunks $region [list $buffer [lindex $trunk 1] [lindex $trunk 2] $stages]
   }
   return $trunks
 }
@@ -145,40 +256,18 @@ proc trunk_arrival {net} {
   expr {$total / $count}
 }
 
-# Feeds each trunk from the port through repeaters placed on the way to it,
-# until its registers arrive within a repeater's delay of the latest trunk.
-proc balance_clock_trunks {trunks port_net buffer_cell delay_cell} {
-  set block [ord::get_db_block]
-  set port [lindex [$port_net getBTerms] 0]
-  set port_box [[lindex [$port getBPins] 0] getBBox]
-  set port_x [$port_box xCenter]
-  set port_y [$port_box yCenter]
+# Delays each trunk until its registers arrive within a repeater's delay of
+# the latest trunk.
+proc balance_clock_trunks {trunks delay_cell} {
   set report {}
-
-  # Repeaters toward each trunk, one for every 60 um of distance
-  dict for {region trunk} $trunks {
-    lassign $trunk buffer net
-    set input [$buffer findITerm A]
-    lassign [$input getAvgXY] found x y
-    set stages [expr {int((abs($x - $port_x) + abs($y - $port_y)) / 60000.0)}]
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-      set share [expr {double($stage) / ($stages + 1)}]
-      insert_buffer -buffer_cell $buffer_cell -net [[$input getNet] getName] -load_pins [list [$buffer getName]/A] \
-        -location [list [microns [expr {round($port_x + $share * ($x - $port_x))}]] \
-                        [microns [expr {round($port_y + $share * ($y - $port_y))}]]] \
-        -buffer_name clock_spine_${region}_$stage -net_name clock_spine_${region}_net$stage
-    }
-  }
   estimate_parasitics -placement
-
-  # Delay to the latest trunk
   set arrivals {}
   dict for {region trunk} $trunks {
     dict set arrivals $region [trunk_arrival [lindex $trunk 1]]
   }
   set target [tcl::mathfunc::max {*}[dict values $arrivals]]
   dict for {region trunk} $trunks {
-    lassign $trunk buffer net count
+    lassign $trunk buffer net count stages
     set input [$buffer findITerm A]
     lassign [$input getAvgXY] found x y
     set added 0
@@ -190,8 +279,8 @@ proc balance_clock_trunks {trunks port_net buffer_cell delay_cell} {
       estimate_parasitics -placement
       dict set arrivals $region [trunk_arrival $net]
     }
-    lappend report [format "%s: %d sinks, %.1f ps with %d delay buffers, target %.1f ps" \
-      $region $count [dict get $arrivals $region] $added $target]
+    lappend report [format "%s: %d sinks, %d spine stages, %.1f ps with %d delay buffers, target %.1f ps" \
+      $region $count $stages [dict get $arrivals $region] $added $target]
   }
   return $report
 }

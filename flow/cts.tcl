@@ -88,7 +88,8 @@ set trunks {}
 if {[llength $partition_masters]} {
   source flow/clock_trunks.tcl
   set main_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
-  set trunks [build_clock_trunks $main_net $clock_root_buffer]
+  set root_net [build_clock_root $main_net $clock_root_buffer]
+  set trunks [build_clock_trunks $root_net $clock_root_buffer]
   set tree_nets [lmap trunk [dict values $trunks] {[lindex $trunk 1] getName}]
   foreach net $clock_nets {
     if {$net ne [$main_net getName]} {
@@ -223,11 +224,11 @@ set ::clock_tree_built 1
 read_constraints func
 set trunk_report {}
 if {[dict size $trunks]} {
-  set trunk_report [balance_clock_trunks $trunks $main_net $clock_root_buffer $clock_repeater]
+  set trunk_report [balance_clock_trunks $trunks $clock_repeater]
 }
 set partition_report {}
 if {[llength $partitions]} {
-  set partition_report [attach_partition_clocks $partitions $clock_repeater]
+  set partition_report [attach_partition_clocks $partitions $clock_repeater $root_net]
 }
 constrain_for_repair
 estimate_parasitics -placement

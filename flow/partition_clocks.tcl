@@ -7,7 +7,7 @@
 # builder balances the block's pin with the top's registers, so the
 # partition's registers would run that insertion late. The pins are
 # taken off the clock before the tree is built and each is then fed from
-# the clock port through a repeater chain, so that its registers see the
+# the clock root through a repeater chain, so that its registers see the
 # top's mean register clock.
 
 proc partition_insertion {master} {
@@ -60,16 +60,27 @@ proc detach_partition_clocks {} {
   return $detached
 }
 
-proc attach_partition_clocks {partitions buffer_cell} {
+# Every pin takes its first repeater halfway along its path before the
+# mean is taken, so that the load on the source net, and with it every
+# register clock of the top, is final when the targets are set. Pins that
+# wait on the source net slow the others' measured arrival.
+proc attach_partition_clocks {partitions buffer_cell source_net} {
   global clock_port
-  set block [ord::get_db_block]
-  set port_net [[$block findBTerm $clock_port] getNet]
-  set port_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
-  set port_xy [list [$port_box xCenter] [$port_box yCenter]]
+  set source [driver_point $source_net]
   foreach inst $partitions {
-    [$inst findITerm $clock_port] connect $port_net
+    [$inst findITerm $clock_port] connect $source_net
   }
   estimate_parasitics -placement
+  set paths {}
+  foreach inst $partitions {
+    set name [$inst getName]
+    lassign [[$inst findITerm $clock_port] getAvgXY] found pin_x pin_y
+    set path [clock_path $source [list [microns $pin_x] [microns $pin_y]]]
+    dict set paths $name $path
+    insert_buffer -buffer_cell $buffer_cell -net [$source_net getName] -load_pins [list $name/$clock_port] \
+      -location [path_point $path 0.5] -buffer_name ${name}_clock_repeater1 -net_name ${name}_clock1
+    estimate_parasitics -placement
+  }
   set mean [mean_clock_arrival $clock_port slow]
   set report {}
 
@@ -77,18 +88,13 @@ proc attach_partition_clocks {partitions buffer_cell} {
     set name [$inst getName]
     set pin $name/$clock_port
     set target [expr {$mean - [partition_insertion [[$inst getMaster] getName]]}]
-    lassign [[$inst findITerm $clock_port] getAvgXY] found pin_x pin_y
-    set start [pin_clock_arrival $pin]
-    set arrival $start
-    set count 0
+    set arrival [pin_clock_arrival $pin]
+    set count 1
     while {$arrival < $target - 10.0 && $count < 24} {
       incr count
-      set share [expr {1.0 - 1.0 / ($count + 1)}]
-      set x [expr {round([lindex $port_xy 0] + $share * ($pin_x - [lindex $port_xy 0]))}]
-      set y [expr {round([lindex $port_xy 1] + $share * ($pin_y - [lindex $port_xy 1]))}]
       set net [[$inst findITerm $clock_port] getNet]
       insert_buffer -buffer_cell $buffer_cell -net [$net getName] -load_pins [list $pin] \
-        -location [list [microns $x] [microns $y]] \
+        -location [path_point [dict get $paths $name] [expr {1.0 - 1.0 / ($count + 1)}]] \
         -buffer_name ${name}_clock_repeater$count -net_name ${name}_clock$count
       estimate_parasitics -placement
       set arrival [pin_clock_arrival $pin]

@@ -20,6 +20,13 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 estimate_parasitics -placement
+
+# A level may route nets around its partitions before repair
+# (flow/levels/LEVEL/crossings.tcl).
+if {[file exists flow/levels/$level/crossings.tcl]} {
+  source flow/levels/$level/crossings.tcl
+  estimate_parasitics -placement
+}
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 

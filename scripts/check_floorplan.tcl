@@ -322,7 +322,9 @@ proc expected_edge {name} {
       return south
     }
     obr_engine {
-      if {[regexp {^(upd_|busy_|cons_)} $base]} {
+      global scan_edges
+      if {[regexp {^(upd_|busy_|cons_)} $base]
+          || ([regexp {^scan_(in|out)$} $base] && $bit in [dict get $scan_edges north])} {
         return north
       }
       return south

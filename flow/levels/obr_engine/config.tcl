@@ -16,6 +16,13 @@ set blackbox_modules {sort_lane level_bank}
 set scan_chains      10
 set max_chain_length 600
 
+# The north strip holds about 3,800 of the 5,000 core_clk flops (the stall's
+# hold buffer), and every chain stays in one strip with its ports on that
+# strip's edge, so that no hop crosses the bank. The north takes seven chains
+# and the south two, beside the reg_clk chain on bit 9.
+set scan_edges       {south {0 1 9} north {2 3 4 5 6 7 8}}
+set scan_clock_bits  {reg_clk 9}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -59,6 +66,13 @@ set min_routing_layer  M2
 set max_routing_layer  M7
 set pin_layers_h       {M4 M6}
 set pin_layers_v       {M5 M7}
+
+# The channels hold wires and repeaters only, and the top's M5 and M7 carry
+# no cell pins, so none of M5 and M7 and little of M3 is kept back for the
+# detailed router. At the partitions' 0.20 and 0.15 the east channel, where
+# the write buses of lanes 2 and 3 cross, overflowed on M5 and M7.
+set route_adjustments            {M2 0.30 M3 0.05 M4 0.15 M5 0.0 M6 0.15 M7 0.0}
+set route_congestion_iterations  50
 
 # ----------------------------------------------------------------------------
 # Hardened blocks placed at this level

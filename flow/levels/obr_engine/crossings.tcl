@@ -1,0 +1,138 @@
+# ============================================================================
+# crossings.tcl
+# Nets across the bank routed through the strips
+# ============================================================================
+
+# No horizontal layer crosses the bank, because the partitions block M2 to
+# M6 and the top's M7 runs north-south. Long-wire repair puts its buffers on
+# the straight line between two pins, and legalization moves those over the
+# bank into the nearest channel, so a chain between the two sides hops from
+# one channel to the other at mid-height, out of the global router's reach.
+# Each net that joins both sides with a pin deep in the middle band therefore
+# takes a repeater at the foot of that pin's channel first, and repair then
+# buffers a leg along the channel and a leg along a strip.
+
+set block [ord::get_db_block]
+set bank  [[lindex [instances_of level_bank] 0] getBBox]
+
+# Pins nearer a strip than this, such as those in the pockets beside the
+# lanes, already route through it.
+set crossing_depth    20.0
+set crossing_repeater BUFx4f_ASAP7_75t_L
+
+set bank_west  [microns [$bank xMin]]
+set bank_east  [microns [$bank xMax]]
+set deep_low   [expr {[microns [$bank yMin]] - $macro_halo + $crossing_depth}]
+set deep_high  [expr {[microns [$bank yMax]] + $macro_halo - $crossing_depth}]
+set centre_y   [expr {([microns [$bank yMin]] + [microns [$bank yMax]]) / 2}]
+set strip_y [dict create \
+  south [expr {([microns [[$block getCoreArea] yMin]] + [microns [$bank yMin]] - $macro_halo) / 2}] \
+  north [expr {([microns [[$block getCoreArea] yMax]] + [microns [$bank yMax]] + $macro_halo) / 2}]]
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pins of a net
+# ----------------------------------------------------------------------------
+# {name x y side deep driver} for every pin and port of the net
+proc crossing_pins {net} {
+  global bank_west bank_east deep_low deep_high
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list [$iterm getName] [microns $x] [microns $y] [$iterm isOutputSignal]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend pins [list [$bterm getName] [microns [$box xCenter]] [microns [$box yCenter]] \
+      [expr {[$bterm getIoType] eq "INPUT"}]]
+  }
+  lmap pin $pins {
+    lassign $pin name x y driver
+    set side [expr {$x < $bank_west + 0.5 ? "west" : ($x > $bank_east - 0.5 ? "east" : "middle")}]
+    list $name $x $y $side [expr {$y > $deep_low && $y < $deep_high}] $driver
+  }
+}
+
+# Foot of a side's channel in the strip nearer to the driver and the loads
+# together, below or above a group of pins
+proc channel_foot {pins side driver_y loads} {
+  global bank_west bank_east strip_y macro_halo centre_y
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+  if {$side eq "west"} {
+    set x [expr {min($x, $bank_west - $macro_halo - 0.5)}]
+  } else {
+    set x [expr {max($x, $bank_east + $macro_halo + 0.5)}]
+  }
+  set loads_y [expr {[tcl::mathop::+ {*}[lmap pin $loads {lindex $pin 2}]] / [llength $loads]}]
+  list $x [dict get $strip_y [expr {$driver_y + $loads_y < 2 * $centre_y ? "south" : "north"}]]
+}
+
+proc add_crossing_repeater {net loads point} {
+  global crossing_repeater crossings
+  set names [lmap pin $loads {lindex $pin 0}]
+  insert_buffer -buffer_cell $crossing_repeater -net [$net getName] -load_pins $names \
+    -location $point -buffer_name strip_repeater -net_name strip_repeater_net
+  incr crossings
+}
+
+# ----------------------------------------------------------------------------
+# Repeaters
+# ----------------------------------------------------------------------------
+# A deep driver sends the other side through the foot of its own channel.
+# Deep loads of a driver elsewhere are fed from the foot of their channel.
+# A repeater's new net can need one more, so the nets are walked again.
+set crossings 0
+set steered {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set added $crossings
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $clock_ports} {
+      continue
+    }
+    set pins [crossing_pins $net]
+    set sides [lsort -unique [lmap pin $pins {lindex $pin 3}]]
+    set driver [lsearch -inline -exact -index 5 $pins 1]
+    if {"west" ni $sides || "east" ni $sides || ![llength $driver]
+        || ![llength [lsearch -all -exact -index 4 $pins 1]]} {
+      continue
+    }
+
+    # A net held constant in this mode (scan_en) is left alone, because scan
+    # stitching expects every SE pin on the port's own net.
+    set load [lsearch -inline -exact -index 5 $pins 0]
+    if {[$block findITerm [lindex $load 0]] ne "NULL"
+        && [sta::pin_sim_logic_value [get_pins [lindex $load 0]]] in {0 1}} {
+      continue
+    }
+    lassign $driver name x driver_y side deep
+    set before $crossings
+    if {$deep && $side ne "middle"} {
+      set loads [lmap pin $pins {expr {[lindex $pin 3] ne $side && ![lindex $pin 5] ? $pin : [continue]}}]
+      add_crossing_repeater $net $loads [channel_foot [list $driver] $side $driver_y $loads]
+    } else {
+      foreach load_side {west east} {
+        set loads [lmap pin $pins {
+          lassign $pin name x y pin_side pin_deep pin_driver
+          expr {$pin_side eq $load_side && $pin_side ne $side && $pin_deep && !$pin_driver ? $pin : [continue]}
+        }]
+        if {[llength $loads]} {
+          add_crossing_repeater $net $loads [channel_foot $loads $load_side $driver_y $loads]
+        }
+      }
+    }
+    if {$crossings > $before} {
+      lappend steered [$net getName]
+    }
+  }
+  if {$crossings == $added} {
+    break
+  }
+}
+puts [format "crossings: %d repeaters in the strips on %d nets across the bank" \
+  $crossings [llength [lsort -unique $steered]]]
