@@ -54,20 +54,46 @@ if {$overflow != 0} {
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-global_route -start_incremental
+
+# Each global_route call sets its own congestion rule and passes (50 by
+# default), and repair reroutes its changed nets after every repeater. At
+# the top, whose channels beside the bank leave the global route no margin,
+# a reroute that met overflow stopped the stage (GRT-0232), and allowed to
+# overflow it spent all 50 passes at every repeater, so design repair had
+# not left its first iteration after 20 minutes. The top's reroutes during
+# repair therefore allow overflow and take two passes, and the final
+# reroute must clear it.
+set repair_route_flags {}
+if {[llength $partition_masters]} {
+  set repair_route_flags {-allow_congestion -congestion_iterations 2}
+}
+global_route -start_incremental {*}$repair_route_flags
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -setup_margin 0 -hold_margin $hold_margin \
   -max_buffer_percent 30
 detailed_placement -max_displacement {1000 300}
-global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $out_dir/route_congestion_repair.rpt
+set route_log [utl::teeStringEnd]
+set overflow -1
+foreach line [split $route_log "\n"] {
+  if {[regexp {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s+/\s+[0-9]+\s+/\s+([0-9]+)} $line -> total]} {
+    set overflow $total
+  }
+}
+if {$overflow != 0} {
+  write_db $out_dir/5_1_groute_overflow.odb
+  error "global route after repair left $overflow overflows (see route_congestion_repair.rpt)"
+}
 
 estimate_parasitics -global_routing
 set report $out_dir/groute_timing.txt
 report_checks -path_delay max -group_path_count 5 -scenes slow -digits 1 \
   -fields {slew cap fanout} > $report
 report_checks -path_delay min -group_path_count 5 -scenes fast -digits 1 >> $report
-write_flow_summary $out_dir/groute_report.txt {}
+write_flow_summary $out_dir/groute_report.txt [list route_overflow $overflow]
 write_db $out_dir/5_1_groute.odb
 
 # ----------------------------------------------------------------------------

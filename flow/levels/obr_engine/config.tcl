@@ -16,6 +16,13 @@ set blackbox_modules {sort_lane level_bank}
 set scan_chains      10
 set max_chain_length 600
 
+# The north strip holds about 3,800 of the 5,000 core_clk flops (the stall's
+# hold buffer), and every chain stays in one strip with its ports on that
+# strip's edge, so that no hop crosses the bank. The north takes seven chains
+# and the south two, beside the reg_clk chain on bit 9.
+set scan_edges       {south {0 1 9} north {2 3 4 5 6 7 8}}
+set scan_clock_bits  {reg_clk 9}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
