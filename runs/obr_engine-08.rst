@@ -116,6 +116,13 @@ Scan hops across the bank           6 (06)           0
 The placement overflows of the unchanged flow lie on M2 (212), M5 (298) and
 M7 (194). The tree stage took 14.6 minutes and placement 10.
 
+The figures above come from the first run of these changes. A later run
+of the tree stage in the same folder gave setup -11.2 ps (TNS -74.8 ps),
+hold +13.5 ps and 21,953 cells, with chains of 540 to 586 flops. Whether
+the committed flow (``4a1f2b9``) rebuilds that run exactly was not
+checked, and the lane's placement and tree stage rebuilt with it are
+identical to sort_lane-10's.
+
 4 Not checked
 =============
 
@@ -127,5 +134,7 @@ last leg was not checked against the partitions. Most of the rest lie in the
 east channel, where the write buses of lanes 2 and 3 cross, since the
 bank's pins for lane 2 stand beside lane 3 and the reverse (45 to 80 um
 apart), and where about 150 decoder nets between the north-east and
-south-east pockets run too. Both are taken up in obr_engine-09. No detailed
-route, final database or sign-off was run.
+south-east pockets run too. Both remain open, and a route stage with M3
+at 0.05, M5 and M7 unadjusted and 50 passes had not finished its global
+route at the end of this pass. No detailed route, final database or
+sign-off was run.

@@ -28,3 +28,4 @@ level_bank-09,level_bank,75a0911,place and global route trial (bands dropped),-1
 level_bank-10,level_bank,fcd1a49 tree stage with the route stage of 57039b2 and 0167d0b,global route trials (rules removed; M5 off the memories),-27.2,-1360.9,-3.6,1270,,5094.6,,33179
 sort_lane-10,sort_lane,fa7f5f7 clean folder,gds and signoff (PASS),47.8,0.0,15.0,0,0,2869.6,60.7,20506
 level_bank-11,level_bank,0167d0b tree stage with the route settings of 81d063f,route (global route 0 overflow; incremental route after repair stopped GRT-0228),-73.7,-957.3,10.7,0,,5130.6,,33272
+obr_engine-08,obr_engine,4a1f2b9 on the routed lane's views and the bank's early views,cts (route stage global route alone: 636 overflows),-11.2,-74.8,13.5,636,,3791.4,,21953

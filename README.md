@@ -40,14 +40,14 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `level_bank` tree stage | 0 ps | setup -19.9 ps, hold -5.0 ps, 33,272 cells | level_bank-11 | `0167d0b` |
 | `level_bank` global route | no overflow | 0 overflows in 30 passes (41 minutes); setup -73.7 ps and hold +10.7 ps after repair on its parasitics; the incremental route after repair stopped with GRT-0228 | level_bank-11 | `81d063f` |
 | `level_bank` insertion delay | 150 ps at SS | 233 to 328 ps (early view of level_bank-06) | level_bank-06 | |
-| `obr_engine` tree stage on early views | 0 ps | setup -64.1 ps, hold -54.2 ps with 4,888 hold buffers; with the large-cell first pass -64.1 ps, hold -52.0 ps, 780 hold cells; trunks at 528 ps | obr_engine-06, obr_engine-07 | `a0c2067`, `57039b2` |
-| `obr_engine` global route | no overflow | 1,041 overflows in a trial without clock rules, 765 of them on three nets that cross the bank | obr_engine-06 | `57039b2` |
+| `obr_engine` tree stage | 0 ps | setup -11.2 ps, hold +13.5 ps, 21,953 cells (first run -10.7 ps, 730 hold cells); trunks 441 ps north, 446 ps south (528 ps before) | obr_engine-08 (routed lane's views, bank's early views) | `4a1f2b9` |
+| `obr_engine` global route | no overflow | placement estimate 0 (704 before); the route stage's global route alone left 636 overflows, 212 on one partition clock chain across the bank and most of the rest in the east channel | obr_engine-08 | `4a1f2b9` |
 | SLVT share | at most 28% of cells | lane 7.5% routed, bank 5.9% and top 5.1% after the tree | `make layout-figures` on sort_lane-10; level_bank-11, obr_engine-08 | |
 | Spares | at least 2% of area, every point within 30 um | lane 2.97% / 30.0 um routed; bank 2.63% / 22.0 um and top 3.30% / 14.5 um placed (level_bank-05, obr_engine-04); top 4.41% / 13.5 um placed (obr_engine-06) | `make layout-figures` on sort_lane-10 | |
 | Utilization | 56% at the start | lane 60.7% routed (`make layout-figures`); bank 61.2% placed | sort_lane-10, level_bank-11 | |
-| Scan chains | at most 600 flops and one clock a chain | lane 8 x 407-417, bank 10 x 554-570, top 9 x 553-560 and 1 x 55 on `reg_clk` | stitch reports of sort_lane-07, level_bank-07, obr_engine-06 | `563d0c7` |
+| Scan chains | at most 600 flops and one clock a chain | lane 8 x 407-417, bank 10 x 554-570, top 9 x 540-586 (7 with north-edge ports) and 1 x 55 on `reg_clk` | stitch reports of sort_lane-10, level_bank-07, obr_engine-08 | |
 | Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (`make scan-shift`, sort_lane-10); bank 10 of 10 on its clock-tree netlist; top 52 of 52 on netlists stitched from earlier placed databases | sort_lane-08, level_bank-06; `scripts/scan_shift.py` | |
-| Total placed cells | about 125,000 | 4 x 20,506 + 33,179 + 22,106 = 137,309 (lane routed, bank and top after the tree) | sort_lane-08, level_bank-07, obr_engine-07 | |
+| Total placed cells | about 125,000 | 4 x 20,506 + 33,272 + 21,953 = 137,249 (lane routed, bank and top after the tree) | sort_lane-10, level_bank-11, obr_engine-08 | |
 | Setup and hold, `level_bank` and `obr_engine` sign-off | clean | not run | | |
 | Static IR drop at the top | 2.5% a rail | not run; feed points under the bump pads are in `signoff/obr_engine.power.toml` (`make bump-sources`) | | |
 
@@ -82,10 +82,14 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
   follow. In level_bank-08's tree stage about 730 of the hold cells mended the skew between the
   skid queues' port registers and their gated entries, and about 1,500 the
   memories' 50 ps input hold.
-- `obr_engine`: see obr_engine-08 for the placement without bank
-  crossings, the chains per strip and the shorter trunks. Routing, GDS,
-  sign-off and IR against the bump feed points follow, and the top's grid
-  still differs from the specification's strap plan (obr_engine-01).
+- `obr_engine`: the route stage's global route on obr_engine-08's tree
+  stage left 636 overflows, 212 on one partition clock chain that runs
+  across the bank at its pin's height and most of the rest in the east
+  channel, where the write buses of lanes 2 and 3 cross. A route stage
+  with M3 at 0.05, M5 and M7 unadjusted and 50 passes had not finished at
+  the end of this pass. Routing, GDS, sign-off and IR against the bump
+  feed points follow, and the top's grid still differs from the
+  specification's strap plan (obr_engine-01).
 - The top still runs on the bank's early views (from its tree stage). Its
   timing views must be rewritten from the routed bank.
 - The partitions' insertion delays (lane 210 ps mean by sign-off in
