@@ -13,6 +13,18 @@ set_parasitics
 set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 
+# Total overflow from the router's final congestion table, or -1 when the
+# table is missing
+proc route_overflow {log} {
+  set overflow -1
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s+/\s+[0-9]+\s+/\s+([0-9]+)} $line -> total]} {
+      set overflow $total
+    }
+  }
+  return $overflow
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -37,12 +49,7 @@ set route_log [utl::teeStringEnd]
 
 # Repair and detailed routing on an overflowing global route take hours
 # and cannot end clean, so the stage stops here with the routed database.
-set overflow -1
-foreach line [split $route_log "\n"] {
-  if {[regexp {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s+/\s+[0-9]+\s+/\s+([0-9]+)} $line -> total]} {
-    set overflow $total
-  }
-}
+set overflow [route_overflow $route_log]
 if {$overflow != 0} {
   write_db $out_dir/5_1_groute_overflow.odb
   error "global route left $overflow overflows (see route_congestion.rpt)"
@@ -77,12 +84,7 @@ utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $out_dir/route_congestion_repair.rpt
 set route_log [utl::teeStringEnd]
-set overflow -1
-foreach line [split $route_log "\n"] {
-  if {[regexp {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s+/\s+[0-9]+\s+/\s+([0-9]+)} $line -> total]} {
-    set overflow $total
-  }
-}
+set overflow [route_overflow $route_log]
 if {$overflow != 0} {
   write_db $out_dir/5_1_groute_overflow.odb
   error "global route after repair left $overflow overflows (see route_congestion_repair.rpt)"
