@@ -56,13 +56,14 @@ INPUTS_2_floorplan := flow/floorplan.tcl $(PDN) $(OPEN) $(FLOW_DIR)/1_synth.v $(
 INPUTS_3_1_gplace  := flow/global_place.tcl flow/spares.tcl $(OPEN) $(FLOW_DIR)/2_floorplan.odb $(VIEWS)
 INPUTS_3_place     := flow/place.tcl flow/layout_image.py $(OPEN) $(FLOW_DIR)/3_1_gplace.odb $(VIEWS)
 INPUTS_4_cts       := flow/backend.tcl flow/cts.tcl flow/clock_gates.tcl flow/partition_clocks.tcl flow/scan_stitch.tcl $(OPEN) $(FLOW_DIR)/3_place.odb $(VIEWS)
-INPUTS_5_route     := flow/backend.tcl flow/route.tcl flow/route_layers.tcl $(ROUTE_SETTINGS) $(OPEN) $(FLOW_DIR)/4_cts.odb $(VIEWS)
+INPUTS_5_1_groute  := flow/backend.tcl flow/groute.tcl flow/route_layers.tcl $(ROUTE_SETTINGS) $(OPEN) $(FLOW_DIR)/4_cts.odb $(VIEWS)
+INPUTS_5_route     := flow/backend.tcl flow/route.tcl flow/route_layers.tcl $(ROUTE_SETTINGS) $(OPEN) $(FLOW_DIR)/5_1_groute.odb $(VIEWS)
 INPUTS_5_2_eco     := flow/backend.tcl flow/eco.tcl flow/route_layers.tcl $(ROUTE_SETTINGS) $(OPEN) $(FLOW_DIR)/5_route.odb $(VIEWS)
 INPUTS_6_final     := flow/backend.tcl flow/final.tcl $(OPEN) $(ROUTED_DB) $(VIEWS)
 INPUTS_gds         := flow/backend.tcl $(FLOW_DIR)/6_final.def $(GDS_PARTS)
 INPUTS_abstract    := flow/abstract.tcl $(OPEN) $(FLOW_DIR)/6_final.odb
 
-.PHONY: synth floorplan gplace place cts route eco final gds abstract partitions ci-flow ci-early model FORCE
+.PHONY: synth floorplan gplace place cts groute route eco final gds abstract partitions ci-flow ci-early model FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -73,7 +74,8 @@ $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/3_1_gplace.stamp: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/3_1_gplace.odb
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb
-$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/5_1_groute.stamp: $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/5_1_groute.odb
 $(FLOW_DIR)/5_2_eco.stamp: $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/6_final.stamp: $(ROUTED_DB)
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/6_final.odb
@@ -86,6 +88,7 @@ synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 gplace: $(FLOW_DIR)/3_1_gplace.odb
 cts: $(FLOW_DIR)/4_cts.odb
+groute: $(FLOW_DIR)/5_1_groute.odb
 route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/5_2_eco.odb
 final: $(FLOW_DIR)/6_final.odb
@@ -124,9 +127,12 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
 	$(call openroad_stage,4_cts,flow/cts.tcl)
 
+$(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/5_1_groute.stamp
+	$(call openroad_stage,5_1_groute,flow/groute.tcl)
+	cat $(FLOW_DIR)/groute_report.txt
+
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
 	$(call openroad_stage,5_route,flow/route.tcl)
-	cat $(FLOW_DIR)/groute_report.txt
 
 $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_2_eco.stamp
 	$(call openroad_stage,5_2_eco,flow/eco.tcl)

@@ -1,7 +1,19 @@
 # ============================================================================
 # route_layers.tcl
-# Routing layers and global-route adjustments
+# Routing layers, global-route adjustments and the router's overflow total
 # ============================================================================
+
+# Total overflow from the router's final congestion table, or -1 when the
+# table is missing
+proc route_overflow {log} {
+  set overflow -1
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s+/\s+[0-9]+\s+/\s+([0-9]+)} $line -> total]} {
+      set overflow $total
+    }
+  }
+  return $overflow
+}
 
 if {[file exists flow/levels/$level/route_settings.tcl]} {
   source flow/levels/$level/route_settings.tcl

@@ -4,9 +4,11 @@
 # ============================================================================
 
 # Lanes 0 and 1 enter from the west and lanes 2 and 3 from the east, each
-# beside the die's centre line where the lane's own pins face it. The
-# updater, consumer and done ports leave north, and clock, reset and scan
-# come from the south strip.
+# beside the die's centre line where the lane's own pins face it: the
+# south lanes 0 (MX) and 2 (R180) below it, the north lanes 1 (R0) and
+# 3 (MY) above it. With lanes 2 and 3 swapped, their write buses crossed
+# in the top's east channel. The updater, consumer and done ports leave
+# north, and clock, reset and scan come from the south strip.
 set die [[ord::get_db_block] getDieArea]
 set middle [expr {[microns [$die yMax]] / 2}]
 set reach 45.0
@@ -23,8 +25,8 @@ proc lane_pins {lane} {
 
 set_io_pin_constraint -region "left:[expr {$middle - $reach}]-$middle" -pin_names [lane_pins 0]
 set_io_pin_constraint -region "left:$middle-[expr {$middle + $reach}]" -pin_names [lane_pins 1]
-set_io_pin_constraint -region "right:$middle-[expr {$middle + $reach}]" -pin_names [lane_pins 2]
-set_io_pin_constraint -region "right:[expr {$middle - $reach}]-$middle" -pin_names [lane_pins 3]
+set_io_pin_constraint -region "right:[expr {$middle - $reach}]-$middle" -pin_names [lane_pins 2]
+set_io_pin_constraint -region "right:$middle-[expr {$middle + $reach}]" -pin_names [lane_pins 3]
 set_io_pin_constraint -region "top:*" \
   -pin_names [concat [ports_matching upd_*] [ports_matching cons_*] [ports_matching done_*]]
 set_io_pin_constraint -region "bottom:*" \
