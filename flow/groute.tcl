@@ -62,28 +62,44 @@ set repair_route_flags {}
 if {[llength $partition_masters]} {
   set repair_route_flags {-allow_congestion -congestion_iterations 2}
 }
+proc repair_all {} {
+  global setup_margin hold_margin
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -setup_margin 0 -hold_margin $hold_margin \
+    -max_buffer_percent 30
+}
+
+# The router's incremental update of the repaired nets can stop with
+# GRT-0228, a usage count that wraps below zero: on the bank at the reroute
+# after 329 hold buffers (level_bank-11), on the top in the first pass of
+# setup repair (obr_engine-09). Repair then goes on from where it stopped on
+# placement parasitics, which take no router update, the repaired placement
+# is kept with a mark, and the route stage routes it again from scratch in
+# a session of its own. The post-route ECO repairs what placement
+# parasitics missed.
+set block [ord::get_db_block]
 global_route -start_incremental {*}$repair_route_flags
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -setup_margin 0 -hold_margin $hold_margin \
-  -max_buffer_percent 30
+set reroute_failed [catch repair_all reroute_error]
+if {$reroute_failed} {
+  puts "repair on incremental routes stopped: $reroute_error"
+  estimate_parasitics -placement
+  repair_all
+}
 detailed_placement -max_displacement {1000 300}
 
-# The incremental reroute of the repaired nets can stop inside the router
-# (GRT-0228, a usage count that wraps below zero, seen on the bank after
-# 329 hold buffers). The repaired placement is then kept with a mark, and
-# the route stage routes it again from scratch in a session of its own.
-set block [ord::get_db_block]
 utl::teeStringBegin
-set reroute_failed [catch {
-  global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $out_dir/route_congestion_repair.rpt
-} reroute_error]
+if {!$reroute_failed} {
+  set reroute_failed [catch {
+    global_route -end_incremental -allow_congestion -verbose \
+      -congestion_report_file $out_dir/route_congestion_repair.rpt
+  } reroute_error]
+}
 set route_log [utl::teeStringEnd]
 if {$reroute_failed} {
   puts "incremental reroute after repair failed: $reroute_error"
   odb::dbBoolProperty_create $block obr_reroute 1
-  set overflow "not measured: incremental reroute failed ($reroute_error)"
+  set overflow "not measured: incremental routing failed ($reroute_error)"
   estimate_parasitics -placement
 } else {
   set overflow [route_overflow $route_log]

@@ -29,3 +29,6 @@ level_bank-10,level_bank,fcd1a49 tree stage with the route stage of 57039b2 and 
 sort_lane-10,sort_lane,fa7f5f7 clean folder,gds and signoff (PASS),47.8,0.0,15.0,0,0,2869.6,60.7,20506
 level_bank-11,level_bank,0167d0b tree stage with the route settings of 81d063f,route (global route 0 overflow; incremental route after repair stopped GRT-0228),-73.7,-957.3,10.7,0,,5130.6,,33272
 obr_engine-08,obr_engine,4a1f2b9 on the routed lane's views and the bank's early views,cts (route stage global route alone: 636 overflows),-11.2,-74.8,13.5,636,,3791.4,,21953
+sort_lane-11,sort_lane,620bf1d (stages before routing of 5e4cba5) clean folder,gds and signoff (PASS),47.8,0.0,15.0,0,0,2869.6,,20506
+level_bank-12,level_bank,620bf1d clean folder; run b with the route settings of the landing commit,cts; global route run a 137 overflows and run b 93,-7.2,-28.9,-30.1,93,,5144.4,61.2,33327
+obr_engine-09,obr_engine,620bf1d on early views of sort_lane-11 and level_bank-12,cts; global route 0 overflow; repair stopped GRT-0228,-11.2,-75.6,11.0,0,,3788.8,,21931

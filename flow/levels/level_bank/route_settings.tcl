@@ -10,5 +10,12 @@
 # 88 edges were one track over, at the necks where the centre spine meets
 # the north band (M2, M4) and in the spines at mid height (M3, M5), so M2
 # and M3 keep a little less room.
-set route_adjustment_overrides {M2 0.25 M3 0.15 M6 0.0}
+#
+# With the east pins swapped to face lanes 2 and 3 (level_bank-12), the
+# same 30 passes left 137 overflows, 112 edges one or two tracks over and
+# nearly all horizontal (M2 11, M4 44, M6 47), in the north band where the
+# centre spine meets it (x 40 to 80 um, y 160 to 195 um). M4 carries no
+# cell pins and was 39% used, so it keeps only 0.05 for the detailed
+# router.
+set route_adjustment_overrides {M2 0.25 M3 0.15 M4 0.05 M6 0.0}
 set global_route_iterations    30

@@ -10,13 +10,14 @@ updater and the consumer also read. The block is built in ASAP7 for 1.0 GHz
 at the slow corner as a top and two hardened partition masters.
 
 The block is not signed off. In this first full pass the lane master is
-routed, repaired by the scripted ECO stage, streamed and signed off, and a
-clean rebuild in an empty folder with the committed flow signs off too
-(`SIGNOFF PASS`, run sort_lane-10). The bank's global route now ends with
-no overflow (level_bank-11), but the incremental route after repair stops
-with a router error, so the bank has no detailed route yet. The top's
-placement no longer sends nets across the bank (obr_engine-08). The bank's
-and the top's final databases, GDS and sign-off runs are still open.
+routed, repaired by the scripted ECO stage, streamed and signed off
+(`SIGNOFF PASS`, sort_lane-10, rebuilt as sort_lane-11 with the split route
+stages). With the bank's east pins now facing lanes 2 and 3, the top's
+global route ends with no overflow (obr_engine-09, on early partition
+views). The bank's global route is again a few tracks short in its north
+band (level_bank-12), and the router's incremental update stopped the
+repair at both the bank and the top (GRT-0228). The bank's and the top's
+detailed routes, final databases, GDS and sign-off runs are still open.
 
 <img src="runs/sort_lane-10.png" width="360" alt="sort_lane routed: register file on the west edge, logic and straps over the core">
 
@@ -32,16 +33,16 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | Rebuild rate, workload run | at least 3.0 levels per cycle | 3.127 | sort_lane-10 (bench of the sign-off run); `scripts/rebuild_rate` gives the same | `172f9b1` RTL |
 | Bench runs, coverage | every run passes; 90% of lines and branches | lane 15 of 15 items, top 16 of 16; 100% and 100% | sort_lane-10; CI test command at `72fc7ba` | `172f9b1` RTL |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | lane draw 96.7% and 100% (sort_lane-10); top draw 86.7% and 95.0% (CI test command at `72fc7ba`, 531 s); every survivor argued equivalent (Open items) | sort_lane-10; `signoff run --only lock,design,bench,coverage,mutants` | `172f9b1` RTL, bench `72fc7ba` |
-| `sort_lane` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; a clean rebuild of the committed flow | sort_lane-10 (sort_lane-08 before) | flow `fa7f5f7` |
+| `sort_lane` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; a clean rebuild of the committed flow, again with the split route stages (sort_lane-11, same figures) | sort_lane-10, sort_lane-11 | flow `fa7f5f7`, `620bf1d` |
 | `sort_lane` setup and hold, func and shift, SS, TT and FF | 0 ps or more | setup +47.8 ps, hold +15.0 ps, 36 of 36 slack items | sort_lane-10 | |
 | `sort_lane` DRC, LVS, routing, electrical | clean | pass, 0 router violations; the ECO repaired 151 slew misses with 44 cells | sort_lane-10 | |
 | `sort_lane` static IR drop | at most 0.5% a rail | 0.321% VDD, 0.345% VSS | sort_lane-10 | `563d0c7` grid |
 | `sort_lane` insertion delay and skew | 150 ps at SS | mean latency 209.8 ps, skew 33.2 ps, port skew 15.6 ps (sign-off figures) | sort_lane-10 | |
-| `level_bank` tree stage | 0 ps | setup -19.9 ps, hold -5.0 ps, 33,272 cells | level_bank-11 | `0167d0b` |
-| `level_bank` global route | no overflow | 0 overflows in 30 passes (41 minutes); setup -73.7 ps and hold +10.7 ps after repair on its parasitics; the incremental route after repair stopped with GRT-0228 | level_bank-11 | `81d063f` |
+| `level_bank` tree stage | 0 ps | setup -7.2 ps, hold -30.1 ps, 33,327 cells (east pins facing lanes 2 and 3) | level_bank-12 | `620bf1d` |
+| `level_bank` global route | no overflow | 137 overflows in 30 passes (35 minutes), nearly all horizontal in the north band; 93 with M4 at 0.05 (run b); level_bank-11 (pins of before) had 0, and its repair stopped with GRT-0228 | level_bank-12 | `620bf1d` |
 | `level_bank` insertion delay | 150 ps at SS | 233 to 328 ps (early view of level_bank-06) | level_bank-06 | |
-| `obr_engine` tree stage | 0 ps | setup -11.2 ps, hold +13.5 ps, 21,953 cells (first run -10.7 ps, 730 hold cells); trunks 441 ps north, 446 ps south (528 ps before) | obr_engine-08 (routed lane's views, bank's early views) | `4a1f2b9` |
-| `obr_engine` global route | no overflow | placement estimate 0 (704 before); the route stage's global route alone left 636 overflows, 212 on one partition clock chain across the bank and most of the rest in the east channel | obr_engine-08 | `4a1f2b9` |
+| `obr_engine` tree stage | 0 ps | setup -11.2 ps, hold +11.0 ps, 21,931 cells; trunks 441 ps north, 449 ps south | obr_engine-09 (partitions' early views) | `620bf1d` |
+| `obr_engine` global route | no overflow | 0 overflows after 31 passes (636 in obr_engine-08, before the bank's east pins were swapped); setup -210.2 ps, hold +9.6 ps before repair; design repair added 591 buffers (-160.1 ps), then setup repair stopped with GRT-0228 | obr_engine-09 | `620bf1d` |
 | SLVT share | at most 28% of cells | lane 7.5% routed, bank 5.9% and top 5.1% after the tree | `make layout-figures` on sort_lane-10; level_bank-11, obr_engine-08 | |
 | Spares | at least 2% of area, every point within 30 um | lane 2.97% / 30.0 um routed; bank 2.63% / 22.0 um and top 3.30% / 14.5 um placed (level_bank-05, obr_engine-04); top 4.41% / 13.5 um placed (obr_engine-06) | `make layout-figures` on sort_lane-10 | |
 | Utilization | 56% at the start | lane 60.7% routed (`make layout-figures`); bank 61.2% placed | sort_lane-10, level_bank-11 | |
@@ -71,25 +72,29 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
 
 ## Open items
 
-- `level_bank`: the global route of level_bank-11 ends with no overflow
-  (M5 kept off the memories, M6 unadjusted, M2 0.25, M3 0.15, 30 passes),
-  but after repair on its parasitics (setup -73.7 ps, 16 endpoints) the
-  incremental route stopped with GRT-0228, a usage wrap in the router. The
-  repaired database must be routed again from scratch. The worst paths are
-  the slices' write data, whose channels reach all sixteen slices.
-  Fencing each spine's select logic into a band made routing worse
-  (level_bank-09). Detailed route, final database, GDS, views and sign-off
-  follow. In level_bank-08's tree stage about 730 of the hold cells mended the skew between the
-  skid queues' port registers and their gated entries, and about 1,500 the
-  memories' 50 ps input hold.
-- `obr_engine`: the route stage's global route on obr_engine-08's tree
-  stage left 636 overflows, 212 on one partition clock chain that runs
-  across the bank at its pin's height and most of the rest in the east
-  channel, where the write buses of lanes 2 and 3 cross. A route stage
-  with M3 at 0.05, M5 and M7 unadjusted and 50 passes had not finished at
-  the end of this pass. Routing, GDS, sign-off and IR against the bump
-  feed points follow, and the top's grid still differs from the
-  specification's strap plan (obr_engine-01).
+- `level_bank`: with its east pins swapped to face lanes 2 and 3
+  (level_bank-12), the global route left 137 overflows in 30 passes,
+  nearly all horizontal, one or two tracks over where the centre spine
+  meets the north band; M4, with no cell pins and 39% used, now keeps only
+  0.05 (run b: 93 overflows, most at the same neck, so the next change is to the placement there). In level_bank-11 the incremental route after repair
+  stopped with GRT-0228, a usage wrap in the router; the route stages are
+  now split (`5_1_groute`, `5_route`), and where the router's incremental
+  update fails, repair goes on on placement parasitics and the route stage
+  routes the repaired placement from scratch. That path has not yet run to
+  a routed bank. The worst paths after repair were the slices' write data
+  (-73.7 ps, level_bank-11). About 730 of the hold cells mend the skew
+  between the skid queues' port registers and their gated entries, and
+  about 1,500 the memories' 50 ps input hold (level_bank-08).
+- `obr_engine`: on early partition views and the swapped bank pins, the
+  global route ends with no overflow after 31 passes (obr_engine-09); the
+  partition clock chains stay in the channels beside their pins. Setup on
+  global-route parasitics is -210.2 ps before repair, and the repair's
+  incremental routing stopped with GRT-0228 in its first setup pass,
+  after design repair had added 591 buffers (-160.1 ps). A run with repair
+  continuing on placement parasitics had not finished at this pass.
+  Detailed routing, GDS, sign-off and IR against the bump feed points
+  follow, and the top's grid still differs from the specification's
+  strap plan (obr_engine-01).
 - The top still runs on the bank's early views (from its tree stage). Its
   timing views must be rewritten from the routed bank.
 - The partitions' insertion delays (lane 210 ps mean by sign-off in
@@ -139,7 +144,7 @@ level off; the project's own scripts cover only what it does not measure.
 ## Use
 
 ```
-make synth|floorplan|gplace|place|cts|route|eco|final|gds|abstract LEVEL=sort_lane|level_bank|obr_engine
+make synth|floorplan|gplace|place|cts|groute|route|eco|final|gds|abstract LEVEL=sort_lane|level_bank|obr_engine
 make final ECO=0           # final stage straight from the routed database
 make handoff LEVEL=...     # GDS, LEF, Liberty, netlist, SPEF and SDC of one level
 make signoff               # every level to GDS, sign-off of each, and the project checks
