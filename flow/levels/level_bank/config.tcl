@@ -22,7 +22,10 @@ set target_utilization 0.56
 set spare_share        0.025
 set macro_halo         2.0
 set core_margin        1.08
-set north_band         10.0
+# The read return of the inner columns turns west and east out of the centre
+# spine into this band, and at 10 um its horizontal tracks ran one or two
+# short there (level_bank-12), so it is 16 um.
+set north_band         16.0
 set spine_shares       {0.25 0.5 0.25}
 set supply_pin_layer   M6
 set pdn_script         flow/pdn_partition.tcl
