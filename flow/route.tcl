@@ -16,15 +16,7 @@ set block [ord::get_db_block]
 set reroute [odb::dbBoolProperty_find $block obr_reroute]
 if {$reroute ne "NULL"} {
   source flow/route_layers.tcl
-  set route_iterations 10
-  if {[info exists global_route_iterations]} {
-    set route_iterations $global_route_iterations
-  }
-  utl::teeStringBegin
-  global_route -congestion_iterations $route_iterations -allow_congestion \
-    -congestion_report_file $out_dir/route_congestion_reroute.rpt -verbose
-  set route_log [utl::teeStringEnd]
-  set overflow [route_overflow $route_log]
+  set overflow [route_globally $out_dir/route_congestion_reroute.rpt]
   if {$overflow != 0} {
     write_db $out_dir/5_1_groute_overflow.odb
     error "global route of the repaired placement left $overflow overflows (see route_congestion_reroute.rpt)"

@@ -1,6 +1,6 @@
 # ============================================================================
 # route_layers.tcl
-# Routing layers, global-route adjustments and the router's overflow total
+# Routing layers, global-route adjustments and the global route itself
 # ============================================================================
 
 # Total overflow from the router's final congestion table, or -1 when the
@@ -13,6 +13,23 @@ proc route_overflow {log} {
     }
   }
   return $overflow
+}
+
+# Passes of the global router after its first, 10 unless the level sets them
+proc route_iterations {} {
+  global global_route_iterations
+  if {[info exists global_route_iterations]} {
+    return $global_route_iterations
+  }
+  return 10
+}
+
+# Global route from scratch with the level's passes, returning the overflow
+proc route_globally {report_file} {
+  utl::teeStringBegin
+  global_route -congestion_iterations [route_iterations] -allow_congestion \
+    -congestion_report_file $report_file -verbose
+  return [route_overflow [utl::teeStringEnd]]
 }
 
 if {[file exists flow/levels/$level/route_settings.tcl]} {
