@@ -26,6 +26,32 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+# A level whose global route cannot be updated during repair (GRT-0228
+# at the bank even outside the incremental mode, level_bank-13) sets
+# repair_parasitics to placement. Its repairs then run on placement
+# parasitics, and the route stage routes the repaired placement from
+# scratch.
+if {[info exists repair_parasitics] && $repair_parasitics eq "placement"} {
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  repair_design
+  detailed_placement -max_displacement {1000 300}
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -setup_margin 0 -hold_margin $hold_margin \
+    -max_buffer_percent 30
+  detailed_placement -max_displacement {1000 300}
+  odb::dbBoolProperty_create [ord::get_db_block] obr_reroute 1
+  set report $out_dir/groute_timing.txt
+  report_checks -path_delay max -group_path_count 5 -scenes slow -digits 1 \
+    -fields {slew cap fanout} > $report
+  report_checks -path_delay min -group_path_count 5 -scenes fast -digits 1 >> $report
+  write_flow_summary $out_dir/groute_report.txt \
+    [list route_overflow "not measured: repaired on placement parasitics"]
+  write_db $out_dir/5_1_groute.odb
+  exit
+}
+
 set overflow [route_globally $out_dir/route_congestion.rpt]
 
 # Repair and detailed routing on an overflowing global route take hours
@@ -118,6 +144,17 @@ foreach step {design reroute timing final} {
       repair_step $step
     }
   }
+}
+
+# The incremental reroute keeps the routes of untouched nets. At the top,
+# the overflow that the two-pass reroute after design repair left in the
+# channels beside the bank (19, one track each) stayed through the final
+# reroute (obr_engine-10), so the repaired placement is then routed again
+# from scratch, as the first global route was.
+if {!$reroute_failed && $overflow != 0} {
+  puts "incremental reroute left $overflow overflows, routing again from scratch"
+  set overflow [route_globally $out_dir/route_congestion_repair.rpt]
+  estimate_parasitics -global_routing
 }
 
 if {$reroute_failed} {

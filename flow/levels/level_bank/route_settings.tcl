@@ -17,5 +17,15 @@
 # centre spine meets it (x 40 to 80 um, y 160 to 195 um). M4 carries no
 # cell pins and was 39% used, so it keeps only 0.05 for the detailed
 # router.
-set route_adjustment_overrides {M2 0.25 M3 0.15 M4 0.05 M6 0.0}
+#
+# With the north band at 16 um the first global route cleared, but the
+# repaired placement, routed again from scratch, left 29 overflows on M5
+# alone, one or two tracks at the column pins' corner beside the centre
+# spine (level_bank-13), so M5 keeps 0.10 in the spines.
+set route_adjustment_overrides {M2 0.25 M3 0.15 M4 0.05 M5 0.10 M6 0.0}
 set global_route_iterations    30
+
+# Every update of the global route during the bank's repair stopped with
+# GRT-0228, inside the incremental mode (level_bank-11) and outside it
+# (level_bank-13), so its repairs run on placement parasitics.
+set repair_parasitics placement

@@ -49,6 +49,12 @@ set north_share        0.70
 # ----------------------------------------------------------------------------
 set place_density      0.65
 
+# With the bank at 200 um, the south logic packed into the pocket below
+# lane 2 against the bank's south-east corner, where the bank's scan
+# outputs stand, and the global route left 195 overflows there
+# (obr_engine-11), so cells are spread where the estimate is crowded.
+set place_routability  1
+
 # Most grid cells fall on a partition and get no group. On a 20 um grid
 # every cell with free area holds a group, so no free point is more than
 # 20 x 1.41 = 28.3 um from one, and each group needs one copy only.
