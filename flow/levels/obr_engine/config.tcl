@@ -41,19 +41,17 @@ set pdn_script         flow/levels/obr_engine/pdn.tcl
 set channel_width      9.9
 
 # The hold buffer of the per-key stall puts about 3,700 of the top's 5,000
-# flops in the north strip, so the north strip takes 70% of the strip area.
-set north_share        0.70
+# flops in the north strip, so the north strip takes most of the strip
+# area. At 70% the south strip was 7 um tall, and with the bank at 200 um
+# the east-west traffic under the bank's south-east corner overflowed
+# there by one or two tracks on M2, M4 and M6 (195 overflows, 167 with
+# routability-driven placement, obr_engine-11), so it takes 62%.
+set north_share        0.62
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density      0.65
-
-# With the bank at 200 um, the south logic packed into the pocket below
-# lane 2 against the bank's south-east corner, where the bank's scan
-# outputs stand, and the global route left 195 overflows there
-# (obr_engine-11), so cells are spread where the estimate is crowded.
-set place_routability  1
 
 # Most grid cells fall on a partition and get no group. On a 20 um grid
 # every cell with free area holds a group, so no free point is more than
