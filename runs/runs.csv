@@ -32,3 +32,7 @@ obr_engine-08,obr_engine,4a1f2b9 on the routed lane's views and the bank's early
 sort_lane-11,sort_lane,620bf1d (stages before routing of 5e4cba5) clean folder,gds and signoff (PASS),47.8,0.0,15.0,0,0,2869.6,,20506
 level_bank-12,level_bank,620bf1d clean folder; run b with the route settings of the landing commit,cts; global route run a 137 overflows and run b 93,-7.2,-28.9,-30.1,93,,5144.4,61.2,33327
 obr_engine-09,obr_engine,620bf1d on early views of sort_lane-11 and level_bank-12,cts; global route 0 overflow; repair stopped GRT-0228,-11.2,-75.6,11.0,0,,3788.8,,21931
+sort_lane-12,sort_lane,7a6447d clean folder on a new machine,gds and signoff (PASS),47.8,0.0,15.0,0,0,2869.6,,20506
+obr_engine-10,obr_engine,7a6447d (run a) and b975b2c (run b) on early views of sort_lane-12 and the 10 um north-band bank,groute; run a GRT-0228 then GRT-0703; run b repaired to -105.7 ps and left 19 overflows,-105.7,-209.6,15.0,19,,,,
+level_bank-13,level_bank,fc76979 (a) b975b2c (b) 1741b47 (c) clean folder,route; global route 0 overflow; repair on placement parasitics; detailed route stopped at 5052 violations after 9 iterations,-328.4,-117714.0,-56.6,0,5052,5108.0,60.4,33358
+obr_engine-11,obr_engine,b975b2c (a) 1741b47 (b) a83ed50 (c) on views of sort_lane-12 and the early views of level_bank-13,final (ECO=0); a 195 and b 167 global-route overflows; c 0 overflows and 0 router violations; ECO left 3065 router violations,-161.3,-8488.4,5.3,0,0,3907.4,,22839

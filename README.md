@@ -11,13 +11,14 @@ at the slow corner as a top and two hardened partition masters.
 
 The block is not signed off. In this first full pass the lane master is
 routed, repaired by the scripted ECO stage, streamed and signed off
-(`SIGNOFF PASS`, sort_lane-10, rebuilt as sort_lane-11 with the split route
-stages). With the bank's east pins now facing lanes 2 and 3, the top's
-global route ends with no overflow (obr_engine-09, on early partition
-views). The bank's global route is again a few tracks short in its north
-band (level_bank-12), and the router's incremental update stopped the
-repair at both the bank and the top (GRT-0228). The bank's and the top's
-detailed routes, final databases, GDS and sign-off runs are still open.
+(`SIGNOFF PASS`, sort_lane-10, rebuilt as sort_lane-11 and sort_lane-12).
+With a 16 um north band the bank's global route ends with no overflow
+(level_bank-13), but its router cannot update the global route during
+repair (GRT-0228), and the repaired bank is far from timing on global-route
+parasitics (-328.4 ps) and did not route clean in detailed routing. The
+top, with a wider south strip under the taller bank, routes with no
+overflow and no router violations on early bank views (obr_engine-11). The
+bank's GDS and the bank's and top's sign-off runs are still open.
 
 <img src="runs/sort_lane-10.png" width="360" alt="sort_lane routed: register file on the west edge, logic and straps over the core">
 
@@ -33,22 +34,24 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | Rebuild rate, workload run | at least 3.0 levels per cycle | 3.127 | sort_lane-10 (bench of the sign-off run); `scripts/rebuild_rate` gives the same | `172f9b1` RTL |
 | Bench runs, coverage | every run passes; 90% of lines and branches | lane 15 of 15 items, top 16 of 16; 100% and 100% | sort_lane-10; CI test command at `72fc7ba` | `172f9b1` RTL |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | lane draw 96.7% and 100% (sort_lane-10); top draw 86.7% and 95.0% (CI test command at `72fc7ba`, 531 s); every survivor argued equivalent (Open items) | sort_lane-10; `signoff run --only lock,design,bench,coverage,mutants` | `172f9b1` RTL, bench `72fc7ba` |
-| `sort_lane` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; a clean rebuild of the committed flow, again with the split route stages (sort_lane-11, same figures) | sort_lane-10, sort_lane-11 | flow `fa7f5f7`, `620bf1d` |
+| `sort_lane` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; clean rebuilds of the committed flow with the split route stages give the same figures (sort_lane-11; sort_lane-12 on a new machine) | sort_lane-10, sort_lane-11, sort_lane-12 | flow `fa7f5f7`, `620bf1d`, `7a6447d` |
 | `sort_lane` setup and hold, func and shift, SS, TT and FF | 0 ps or more | setup +47.8 ps, hold +15.0 ps, 36 of 36 slack items | sort_lane-10 | |
 | `sort_lane` DRC, LVS, routing, electrical | clean | pass, 0 router violations; the ECO repaired 151 slew misses with 44 cells | sort_lane-10 | |
 | `sort_lane` static IR drop | at most 0.5% a rail | 0.321% VDD, 0.345% VSS | sort_lane-10 | `563d0c7` grid |
 | `sort_lane` insertion delay and skew | 150 ps at SS | mean latency 209.8 ps, skew 33.2 ps, port skew 15.6 ps (sign-off figures) | sort_lane-10 | |
-| `level_bank` tree stage | 0 ps | setup -7.2 ps, hold -30.1 ps, 33,327 cells (east pins facing lanes 2 and 3) | level_bank-12 | `620bf1d` |
-| `level_bank` global route | no overflow | 137 overflows in 30 passes (35 minutes), nearly all horizontal in the north band; 93 with M4 at 0.05 (run b); level_bank-11 (pins of before) had 0, and its repair stopped with GRT-0228 | level_bank-12 | `620bf1d` |
+| `level_bank` tree stage | 0 ps | setup -26.7 ps, hold -43.2 ps, 33,183 cells (16 um north band; placement -7.8 ps against -59.6 ps with 10 um) | level_bank-13 | `fc76979` |
+| `level_bank` global route | no overflow | 0 overflows in 30 passes with the 16 um north band (93 with 10 um, level_bank-12); every update of the global route during repair stopped with GRT-0228, so the bank repairs on placement parasitics (-4.8 ps, +6.8 ps) and the route stage routes it again: 0 overflows, setup -328.4 ps and hold -56.6 ps on that route's parasitics | level_bank-13 | `1741b47` |
+| `level_bank` detailed route | 0 violations | stopped in its tenth iteration after 100 minutes at 5,052 violations (shorts and end-of-line spacing on M2 to M4), falling 5 to 7% an iteration | level_bank-13 run c | `1741b47` |
 | `level_bank` insertion delay | 150 ps at SS | 233 to 328 ps (early view of level_bank-06) | level_bank-06 | |
-| `obr_engine` tree stage | 0 ps | setup -11.2 ps, hold +11.0 ps, 21,931 cells; trunks 441 ps north, 449 ps south | obr_engine-09 (partitions' early views) | `620bf1d` |
-| `obr_engine` global route | no overflow | 0 overflows after 31 passes (636 in obr_engine-08, before the bank's east pins were swapped); setup -210.2 ps, hold +9.6 ps before repair; design repair added 591 buffers (-160.1 ps), then setup repair stopped with GRT-0228 | obr_engine-09 | `620bf1d` |
-| SLVT share | at most 28% of cells | lane 7.5% routed, bank 5.9% and top 5.1% after the tree | `make layout-figures` on sort_lane-10; level_bank-11, obr_engine-08 | |
-| Spares | at least 2% of area, every point within 30 um | lane 2.97% / 30.0 um routed; bank 2.63% / 22.0 um and top 3.30% / 14.5 um placed (level_bank-05, obr_engine-04); top 4.41% / 13.5 um placed (obr_engine-06) | `make layout-figures` on sort_lane-10 | |
-| Utilization | 56% at the start | lane 60.7% routed (`make layout-figures`); bank 61.2% placed | sort_lane-10, level_bank-11 | |
+| `obr_engine` tree stage | 0 ps | setup -16.8 ps, hold -1.3 ps, 22,204 cells, with the south strip at 8.1 um; trunks 446 ps north, 454 ps south | obr_engine-11 run c (lane's routed views, bank's early views) | `a83ed50` |
+| `obr_engine` global route | no overflow | 0 overflows in 51 s (195 with a 7 um south strip under the 200 um bank); repair outside the router's incremental mode from -55.2 ps to -40.7 ps on 17 endpoints, hold +15.0 ps, 22,839 cells; 0 overflows after repair | obr_engine-11 run c | `a83ed50` |
+| `obr_engine` detailed route and final database | 0 violations; 0 ps | 0 router violations (26 min 40 s on 6 threads); extracted, func setup -161.3 ps (decoder beat register to the lanes' record-valid registers), hold +5.3 ps; the ECO left 3,065 router violations and -203.9 ps, so the final database is built without it | obr_engine-11 run c | `a83ed50` |
+| SLVT share | at most 28% of cells | lane 7.5% routed, bank 5.6% repaired, top 4.9% routed | `make layout-figures` on sort_lane-10 and obr_engine-11; level_bank-13 | |
+| Spares | at least 2% of area, every point within 30 um | lane 2.97% / 30.0 um routed; top 3.66% / 15.0 um routed (obr_engine-11); bank 2.63% / 22.0 um placed (level_bank-05) | `make layout-figures` on sort_lane-10 and obr_engine-11 | |
+| Utilization | 56% at the start | lane 60.7% routed (`make layout-figures`); bank 55.9% planned, 60.4% placed | sort_lane-10, level_bank-13 | |
 | Scan chains | at most 600 flops and one clock a chain | lane 8 x 407-417, bank 10 x 554-570, top 9 x 540-586 (7 with north-edge ports) and 1 x 55 on `reg_clk` | stitch reports of sort_lane-10, level_bank-07, obr_engine-08 | |
 | Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (`make scan-shift`, sort_lane-10); bank 10 of 10 on its clock-tree netlist; top 52 of 52 on netlists stitched from earlier placed databases | sort_lane-08, level_bank-06; `scripts/scan_shift.py` | |
-| Total placed cells | about 125,000 | 4 x 20,506 + 33,272 + 21,953 = 137,249 (lane routed, bank and top after the tree) | sort_lane-10, level_bank-11, obr_engine-08 | |
+| Total placed cells | about 125,000 | 4 x 20,506 + 33,358 + 22,839 = 138,221 (lane routed, bank repaired, top routed) | sort_lane-12, level_bank-13, obr_engine-11 | |
 | Setup and hold, `level_bank` and `obr_engine` sign-off | clean | not run | | |
 | Static IR drop at the top | 2.5% a rail | not run; feed points under the bump pads are in `signoff/obr_engine.power.toml` (`make bump-sources`) | | |
 
@@ -65,38 +68,48 @@ trees called for (runs/clock-tree-trials.rst): the lane's intake and the
 bank's skid queues register their port words, and the bank keeps one reset
 register for each slice and unit. A later RTL change needs a reason from a
 report, a review or a failing test. The top's outline at the specification's
-56% utilization of its strips is 345.76 x 217.08 um, 75,058 um2 (run
-obr_engine-05). One change followed, at commit `172f9b1`: the decoder opens
+56% utilization of its strips is 354.62 x 222.75 um, 78,992 um2 (run
+obr_engine-11), since the bank's north band grew to 16 um for its global
+route (level_bank-13); it was 345.76 x 217.08 um, 75,058 um2, in run
+obr_engine-05. One change followed, at commit `172f9b1`: the decoder opens
 a lane-word clock gate on a chosen word rather than on its go decision,
 which obr_engine-05 showed 275 ps short of the gate's setup after repair.
 
 ## Open items
 
-- `level_bank`: with its east pins swapped to face lanes 2 and 3
-  (level_bank-12), the global route left 137 overflows in 30 passes,
-  nearly all horizontal, one or two tracks over where the centre spine
-  meets the north band; M4, with no cell pins and 39% used, now keeps only
-  0.05 (run b: 93 overflows, most at the same neck, so the next change is to the placement there). In level_bank-11 the incremental route after repair
-  stopped with GRT-0228, a usage wrap in the router; the route stages are
-  now split (`5_1_groute`, `5_route`), and where the router's incremental
-  update fails, repair goes on on placement parasitics and the route stage
-  routes the repaired placement from scratch. That path has not yet run to
-  a routed bank. The worst paths after repair were the slices' write data
-  (-73.7 ps, level_bank-11). About 730 of the hold cells mend the skew
-  between the skid queues' port registers and their gated entries, and
-  about 1,500 the memories' 50 ps input hold (level_bank-08).
-- `obr_engine`: on early partition views and the swapped bank pins, the
-  global route ends with no overflow after 31 passes (obr_engine-09); the
-  partition clock chains stay in the channels beside their pins. Setup on
-  global-route parasitics is -210.2 ps before repair, and the repair's
-  incremental routing stopped with GRT-0228 in its first setup pass,
-  after design repair had added 591 buffers (-160.1 ps). A run with repair
-  continuing on placement parasitics had not finished at this pass.
-  Detailed routing, GDS, sign-off and IR against the bump feed points
-  follow, and the top's grid still differs from the specification's
-  strap plan (obr_engine-01).
+- `level_bank`: with the 16 um north band the global route clears
+  (level_bank-13), but the router's update of the global route fails in
+  repair, inside its incremental mode and outside it (GRT-0228, a usage
+  count wrapped below zero), so the bank repairs on placement parasitics.
+  Those see -4.8 ps where the global route's parasitics then give
+  -328.4 ps: the slices' write-data select nets span a column's height and
+  cross a memory pair. Detailed routing of that database was converging
+  slowly (see level_bank-13) and was stopped. The next steps are a repair
+  that sees routed lengths (the region adjustments of M5 over the memories
+  are the first suspect for the router's wrapped count, since neither the
+  lane nor the top uses them and only the bank fails outside the
+  incremental mode) and less crowding in the narrow west and east spines.
+  GDS, views and sign-off of the bank follow.
+- `obr_engine`: on the lane's routed views and the bank's early views the
+  top routes with no overflow and no router violations (obr_engine-11).
+  Its GDS and sign-off wait for the bank's GDS and final views, and IR
+  against the bump feed points follows. The worst paths run from the
+  decoder's beat register to the lanes' record-valid registers, whose
+  launch clock arrives about 130 ps after the capture clock on the south
+  trunk (a leaf buffer of 120.6 ps ahead of the decoder's cloned clock
+  gates). The top's grid still differs from the specification's strap
+  plan (obr_engine-01).
 - The top still runs on the bank's early views (from its tree stage). Its
   timing views must be rewritten from the routed bank.
+- The ECO stage on the routed top stopped twice on pins without an access
+  point (DRT-1231) and then routed every signal net afresh, leaving 3,065
+  router violations and a worse setup (obr_engine-11); the router also
+  rewires clock root nets, so the stage is not yet fit for a metal-only
+  respin.
+- The flow's shift-mode SDC of the top sets the input delay of
+  `scan_in[9]`, which feeds the `reg_clk` chain, against `core_clk`, so
+  the flow's own shift report reads that crossing 1.7 ns short
+  (obr_engine-11).
 - The partitions' insertion delays (lane 210 ps mean by sign-off in
   sort_lane-10, bank about 280 ps) exceed the specification's 150 ps.
 - Flat timing (`make flat-timing`) and the clock report have run only on
