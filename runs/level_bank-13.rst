@@ -121,14 +121,37 @@ violations are shorts and end-of-line spacing on M2 to M4, the layers of
 the cell pins and of the memories' M4 pins, spread over the block rather
 than on one spot.
 
-5 Not checked
+5 Probe without M5 region adjustments
+=====================================
+
+Only the bank sets its M5 adjustment by region (kept in the spines,
+none over the memories), and only the bank's router update failed outside
+the incremental mode. A scratch session, not part of the flow, read run
+c's tree-stage database, dropped the regions, set M5's adjustment to 0
+everywhere, routed and repaired on the global route's parasitics:
+
+.. code-block:: text
+
+   Total  2315577  1084439  46.83%  0 /  0 /  0        (30 passes, 6 min 13 s)
+   worst slack max -392.4
+   worst slack min -80.3
+   [INFO RSZ-0038] Inserted 969 buffers in 492 nets.
+   PROBE repair_design passed
+   worst slack max -418.1
+          0* | ... | -418.069 | -9797.9 | -91999.8 | 1213 | g_bank\[11\].u_slice.data_q\[15\]
+
+Design repair, which had stopped with GRT-0228 in run b, ran through, and
+the global route took a third of run a's time. Setup repair had not ended
+its first pass after 16 minutes when this stop came, so whether it also
+runs through is not known.
+
+6 Not checked
 =============
 
 Where the router's violations lie was not mapped, since the router
-writes its report only at its end. The reason why the global router's
-update fails on this block and on neither the lane nor the top was not
-found; the region adjustments of M5 over the memories, which only the
-bank uses, are the first suspect. Repair on the global route's parasitics
-therefore did not run on the bank, and the -328.4 ps on the reroute's
+writes its report only at its end. The probe suggests but does not prove
+that the region adjustments cause the router's wrapped count, and the
+flow still uses them. Repair on the global route's parasitics therefore
+did not run on the bank in the flow, and the -328.4 ps on the reroute's
 parasitics were not repaired. The bank's final database, GDS, views and
 sign-off were not reached.

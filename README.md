@@ -85,10 +85,11 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
   -328.4 ps: the slices' write-data select nets span a column's height and
   cross a memory pair. Detailed routing of that database was converging
   slowly (see level_bank-13) and was stopped. The next steps are a repair
-  that sees routed lengths (the region adjustments of M5 over the memories
-  are the first suspect for the router's wrapped count, since neither the
-  lane nor the top uses them and only the bank fails outside the
-  incremental mode) and less crowding in the narrow west and east spines.
+  that sees routed lengths and less crowding in the narrow west and east
+  spines. The region adjustments of M5 over the memories, which only the
+  bank uses, are the likely cause of the router's wrapped count: without
+  them, in a scratch probe, the global route cleared in a third of the
+  time and design repair on its parasitics ran through (level_bank-13).
   GDS, views and sign-off of the bank follow.
 - `obr_engine`: on the lane's routed views and the bank's early views the
   top routes with no overflow and no router violations (obr_engine-11).
