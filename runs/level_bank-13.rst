@@ -140,10 +140,16 @@ everywhere, routed and repaired on the global route's parasitics:
    worst slack max -418.1
           0* | ... | -418.069 | -9797.9 | -91999.8 | 1213 | g_bank\[11\].u_slice.data_q\[15\]
 
-Design repair, which had stopped with GRT-0228 in run b, ran through, and
-the global route took a third of run a's time. Setup repair had not ended
-its first pass after 16 minutes when this stop came, so whether it also
-runs through is not known.
+   PROBE repair_timing passed
+       final | 140 | 1144 | 107 | 1 | 68 | +0.0% | -6.955 | -26.6 | -13.8 | 7 | g_bank\[4\].u_slice.data_q\[53\]$
+   worst slack max -7.0
+   worst slack min -80.3
+
+Design repair, which had stopped with GRT-0228 in run b, ran through, the
+global route took a third of run a's time, and setup repair on the global
+route's parasitics took the bank from -418.1 ps to -7.0 ps in about 30
+minutes, also without a router error. Hold repair was not part of the
+probe (-80.3 ps), and the probe wrote no database.
 
 6 Not checked
 =============
@@ -151,7 +157,8 @@ runs through is not known.
 Where the router's violations lie was not mapped, since the router
 writes its report only at its end. The probe suggests but does not prove
 that the region adjustments cause the router's wrapped count, and the
-flow still uses them. Repair on the global route's parasitics therefore
-did not run on the bank in the flow, and the -328.4 ps on the reroute's
-parasitics were not repaired. The bank's final database, GDS, views and
+flow still uses them, so the flow's repair of the bank stays on placement
+parasitics and the -328.4 ps on the reroute's parasitics were not
+repaired. Whether the probe's global route with M5 at 0 everywhere leaves
+the detailed router enough room over the spines was not tried. The bank's final database, GDS, views and
 sign-off were not reached.

@@ -89,7 +89,8 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
   spines. The region adjustments of M5 over the memories, which only the
   bank uses, are the likely cause of the router's wrapped count: without
   them, in a scratch probe, the global route cleared in a third of the
-  time and design repair on its parasitics ran through (level_bank-13).
+  time and repair on its parasitics ran through, from -418.1 ps to
+  -7.0 ps of setup (level_bank-13).
   GDS, views and sign-off of the bank follow.
 - `obr_engine`: on the lane's routed views and the bank's early views the
   top routes with no overflow and no router violations (obr_engine-11).
