@@ -49,8 +49,11 @@ check_supply_pins
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# The router writes its violations every fourth pass, so that a run stopped
+# for not converging still shows where they lie (level_bank-13 had none).
 detailed_route \
   -output_drc $out_dir/route_drc.rpt \
+  -drc_report_iter_step 4 \
   -droute_end_iter 64 \
   -verbose 1
 

@@ -60,10 +60,12 @@ set max_routing_layer  M6
 set pin_layers_h       {M4}
 set pin_layers_v       {M5}
 
-# M5 is the only vertical layer over the memories, and its adjustment there
-# cost 48,000 of its tracks; taken off over them, the tree stage's global
-# route fell from 2,041 to 1,270 overflows (level_bank-10).
-set macro_route_layers {M5}
+# M5 is the only vertical layer over the memories. Its adjustment was kept
+# by region in the spines only (level_bank-10), but every update of the
+# global route during repair then stopped with GRT-0228, while a session
+# without the regions and with M5 at 0 everywhere routed with no overflow
+# in a third of the time and repaired on its parasitics (level_bank-13), so
+# M5 takes one adjustment over the whole block (route_settings.tcl).
 
 # ----------------------------------------------------------------------------
 # Hardened blocks placed at this level

@@ -18,14 +18,11 @@
 # cell pins and was 39% used, so it keeps only 0.05 for the detailed
 # router.
 #
-# With the north band at 16 um the first global route cleared, but the
-# repaired placement, routed again from scratch, left 29 overflows on M5
-# alone, one or two tracks at the column pins' corner beside the centre
-# spine (level_bank-13), so M5 keeps 0.10 in the spines.
-set route_adjustment_overrides {M2 0.25 M3 0.15 M4 0.05 M5 0.10 M6 0.0}
+# With the north band at 16 um the first global route cleared. M5, the
+# only vertical layer over the memories, is left whole everywhere: its
+# adjustment by region in the spines broke every update of the global
+# route during repair (GRT-0228), and without the regions a session of
+# level_bank-13 routed with no overflow in 30 passes (M5 54% used) and
+# repaired on the global route's parasitics.
+set route_adjustment_overrides {M2 0.25 M3 0.15 M4 0.05 M5 0.0 M6 0.0}
 set global_route_iterations    30
-
-# Every update of the global route during the bank's repair stopped with
-# GRT-0228, inside the incremental mode (level_bank-11) and outside it
-# (level_bank-13), so its repairs run on placement parasitics.
-set repair_parasitics placement
