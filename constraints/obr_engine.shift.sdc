@@ -42,8 +42,19 @@ set consumer_inputs  [get_ports {cons_valid cons_addr*}]
 set consumer_outputs [get_ports {cons_rvalid cons_rdata*}]
 set register_inputs  [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
-set scan_inputs      [get_ports scan_in*]
-set scan_outputs     [get_ports scan_out*]
+# Chain 9 is the reg_clk chain (scan_clock_bits in the level's flow
+# settings), so its ports are timed against reg_clk.
+set register_scan_bit 9
+set scan_inputs  {}
+set scan_outputs {}
+for {set bit 0} {$bit < [llength [get_ports scan_in*]]} {incr bit} {
+  if {$bit != $register_scan_bit} {
+    lappend scan_inputs  {*}[get_ports "scan_in\[$bit\]"]
+    lappend scan_outputs {*}[get_ports "scan_out\[$bit\]"]
+  }
+}
+set register_scan_inputs  [get_ports "scan_in\[$register_scan_bit\]"]
+set register_scan_outputs [get_ports "scan_out\[$register_scan_bit\]"]
 
 set_driving_cell -lib_cell $port_driver [all_inputs]
 set_load $port_load [all_outputs]
@@ -87,6 +98,10 @@ set_input_delay {*}$register_outside -max $register_delay $register_inputs
 set_input_delay {*}$register_outside -min 0 $register_inputs
 set_output_delay {*}$register_outside -max $register_delay $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
+set_input_delay {*}$register_outside -max $scan_delay $register_scan_inputs
+set_input_delay {*}$register_outside -min 0 $register_scan_inputs
+set_output_delay {*}$register_outside -max $scan_delay $register_scan_outputs
+set_output_delay {*}$register_outside -min 0 $register_scan_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
