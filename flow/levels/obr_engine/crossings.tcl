@@ -1,6 +1,6 @@
 # ============================================================================
 # crossings.tcl
-# Nets across the bank routed through the strips
+# Decoder placement and nets across the bank
 # ============================================================================
 
 # No horizontal layer crosses the bank, because the partitions block M2 to
@@ -35,6 +35,70 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Decoder and busy bits in the south strip
+# ----------------------------------------------------------------------------
+# The decoder's record decisions read the busy and stall bits of each
+# record's slot, and a header that goes sets its slot's busy bit. Placed
+# freely, the lookups and the busy registers sat in the north strip beside
+# the stall, so the beat register's path to the record-valid registers
+# crossed the die four times (obr_engine-11). The busy registers, and every
+# cell between two decoder or busy registers, that stand north of the
+# bank's centre are moved to the south strip at the same x. Only the stall
+# bits then cross, once, from their registers.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]}
+}
+
+# Combinational cells reached from the registers through loads or drivers
+proc logic_cone {registers direction} {
+  set reached [dict create]
+  set frontier $registers
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set output [$iterm isOutputSignal]
+        if {($direction eq "forward") != $output} continue
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {[$other isOutputSignal] == $output || [is_register $cell]
+              || [dict exists $reached [$cell getName]]} continue
+          dict set reached [$cell getName] $cell
+          lappend next $cell
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $reached
+}
+
+set decoder_registers [lmap inst [$block getInsts] {
+  expr {[regexp {^(u_decoder\.|rec_valid\\?\[|rec_data\\?\[|busy\\?\[)} [$inst getName]]
+        && [is_register $inst] ? $inst : [continue]}
+}]
+set backward [logic_cone $decoder_registers backward]
+set units [$block getDbUnitsPerMicron]
+set south_row [expr {round([dict get $strip_y south] * $units)}]
+set moved 0
+dict for {name inst} [logic_cone $decoder_registers forward] {
+  if {[dict exists $backward $name] && [microns [[$inst getBBox] yMin]] > $centre_y} {
+    $inst setLocation [[$inst getBBox] xMin] $south_row
+    incr moved
+  }
+}
+foreach inst $decoder_registers {
+  if {[microns [[$inst getBBox] yMin]] > $centre_y} {
+    $inst setLocation [[$inst getBBox] xMin] $south_row
+    incr moved
+  }
+}
+puts "decoder: $moved cells moved to the south strip"
 
 # ----------------------------------------------------------------------------
 # Pins of a net
