@@ -45,8 +45,8 @@ foreach clock [all_clocks] {
 # the stall, so the beat register's path to the record-valid registers
 # crossed the die four times (obr_engine-11). The busy registers, and every
 # cell between two decoder or busy registers, that stand north of the
-# bank's centre are moved to the south strip at the same x. Only the stall
-# bits then cross, once, from their registers.
+# bank's centre are moved to the south strip. Only the stall bits then
+# cross, once, from their registers.
 proc is_register {inst} {
   set master [$inst getMaster]
   expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]}
@@ -82,19 +82,42 @@ set decoder_registers [lmap inst [$block getInsts] {
   expr {[regexp {^(u_decoder\.|rec_valid\\?\[|rec_data\\?\[|busy\\?\[)} [$inst getName]]
         && [is_register $inst] ? $inst : [continue]}
 }]
+# A cell goes to the mean x of the cells that it connects to in the south,
+# since at its own x the cells piled up under the bank's south-east corner
+# and a net from the north took the west channel around the bank.
+proc move_south {inst} {
+  global centre_y south_row
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set box [[$other getInst] getBBox]
+      if {[$other getInst] ne $inst && [microns [$box yMin]] < $centre_y} {
+        lappend xs [$box xMin]
+      }
+    }
+  }
+  set x [[$inst getBBox] xMin]
+  if {[llength $xs]} {
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  }
+  $inst setLocation $x $south_row
+}
+
 set backward [logic_cone $decoder_registers backward]
 set units [$block getDbUnitsPerMicron]
 set south_row [expr {round([dict get $strip_y south] * $units)}]
 set moved 0
 dict for {name inst} [logic_cone $decoder_registers forward] {
   if {[dict exists $backward $name] && [microns [[$inst getBBox] yMin]] > $centre_y} {
-    $inst setLocation [[$inst getBBox] xMin] $south_row
+    move_south $inst
     incr moved
   }
 }
 foreach inst $decoder_registers {
   if {[microns [[$inst getBBox] yMin]] > $centre_y} {
-    $inst setLocation [[$inst getBBox] xMin] $south_row
+    move_south $inst
     incr moved
   }
 }
