@@ -26,10 +26,7 @@ set core_margin        1.08
 # spine into this band, and at 10 um its horizontal tracks ran one or two
 # short there (level_bank-12), so it is 16 um.
 set north_band         16.0
-# The outer spines hold a column's memory pins and the lanes' port logic,
-# and after repair their rows were 75 to 90% full where the centre's were
-# 55 to 70% (level_bank-14), so they take a larger share.
-set spine_shares       {0.28 0.44 0.28}
+set spine_shares       {0.25 0.5 0.25}
 set supply_pin_layer   M6
 set pdn_script         flow/pdn_partition.tcl
 
