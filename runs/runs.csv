@@ -36,3 +36,4 @@ sort_lane-12,sort_lane,7a6447d clean folder on a new machine,gds and signoff (PA
 obr_engine-10,obr_engine,7a6447d (run a) and b975b2c (run b) on early views of sort_lane-12 and the 10 um north-band bank,groute; run a GRT-0228 then GRT-0703; run b repaired to -105.7 ps and left 19 overflows,-105.7,-209.6,15.0,19,,,,
 level_bank-13,level_bank,fc76979 (a) b975b2c (b) 1741b47 (c) clean folder,route; global route 0 overflow; repair on placement parasitics; detailed route stopped at 5052 violations after 9 iterations,-328.4,-117714.0,-56.6,0,5052,5108.0,60.4,33358
 obr_engine-11,obr_engine,b975b2c (a) 1741b47 (b) a83ed50 (c) on views of sort_lane-12 and the early views of level_bank-13,final (ECO=0); a 195 and b 167 global-route overflows; c 0 overflows and 0 router violations; ECO left 3065 router violations,-161.3,-8488.4,5.3,0,0,3907.4,,22839
+sort_lane-13,sort_lane,1cba4e5 from the tree stage,gds and signoff (PASS),49.1,0.0,15.0,0,0,2869.3,,20506
