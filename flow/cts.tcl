@@ -178,8 +178,13 @@ proc pin_flop_clock {memory} {
   return [[ord::get_db_block] findNet $leaf]
 }
 
-proc ungated_net_above {net} {
-  set net [clock_net_above $net]
+set memory_report {}
+foreach {memory pin original} $memory_clocks {
+  set leaf [pin_flop_clock $memory]
+  if {$leaf eq "NULL"} {
+    error "[$memory getName] has no pin flops to take its clock from"
+  }
+  set net [clock_net_above $leaf]
   while {$net ne "NULL"} {
     set driver_master ""
     foreach iterm [$net getITerms] {
@@ -191,29 +196,6 @@ proc ungated_net_above {net} {
       break
     }
     set net [clock_net_above $net]
-  }
-  return $net
-}
-
-# A level that sets memory_clock_stages takes its memories that many
-# ungated stages above the leaf.
-set stages 1
-if {[info exists memory_clock_stages]} {
-  set stages $memory_clock_stages
-}
-set memory_report {}
-foreach {memory pin original} $memory_clocks {
-  set leaf [pin_flop_clock $memory]
-  if {$leaf eq "NULL"} {
-    error "[$memory getName] has no pin flops to take its clock from"
-  }
-  set net [ungated_net_above $leaf]
-  for {set stage 1} {$stage < $stages && $net ne "NULL"} {incr stage} {
-    set above [ungated_net_above $net]
-    if {$above eq "NULL"} {
-      break
-    }
-    set net $above
   }
   if {$net eq "NULL"} {
     set net $original

@@ -52,12 +52,6 @@ set spare_pitch        30.0
 # setup fell from +57.0 to +3.0 ps).
 set hold_first_pass  1
 
-# Of the 2,970 hold cells after repair, about 1,550 fed the memory inputs
-# and stood in the rows along the memories' pin edges, the fullest of the
-# spines (level_bank-14). The memories take their clock one ungated stage
-# further up the tree, which their short input paths allow.
-set memory_clock_stages 2
-
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
