@@ -11,14 +11,15 @@ at the slow corner as a top and two hardened partition masters.
 
 The block is not signed off. In this first full pass the lane master is
 routed, repaired by the scripted ECO stage, streamed and signed off
-(`SIGNOFF PASS`, sort_lane-10, rebuilt as sort_lane-11 and sort_lane-12).
-With a 16 um north band the bank's global route ends with no overflow
-(level_bank-13), but its router cannot update the global route during
-repair (GRT-0228), and the repaired bank is far from timing on global-route
-parasitics (-328.4 ps) and did not route clean in detailed routing. The
-top, with a wider south strip under the taller bank, routes with no
-overflow and no router violations on early bank views (obr_engine-11). The
-bank's GDS and the bank's and top's sign-off runs are still open.
+(`SIGNOFF PASS`, sort_lane-10, rebuilt on the current route stage as
+sort_lane-13). Without its M5 region adjustments the bank's global route
+clears and repair on global-route parasitics runs through
+(level_bank-14), but its detailed route converges slowly on wiring
+crowded in the centre spine and the north band, and the bank has no routed
+database yet. With the decoder's logic kept in the south strip, the top's
+repaired global route meets setup and hold on early bank views
+(obr_engine-12). The bank's GDS and the bank's and top's sign-off runs
+are still open.
 
 <img src="runs/sort_lane-10.png" width="360" alt="sort_lane routed: register file on the west edge, logic and straps over the core">
 
@@ -34,24 +35,24 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | Rebuild rate, workload run | at least 3.0 levels per cycle | 3.127 | sort_lane-10 (bench of the sign-off run); `scripts/rebuild_rate` gives the same | `172f9b1` RTL |
 | Bench runs, coverage | every run passes; 90% of lines and branches | lane 15 of 15 items, top 16 of 16; 100% and 100% | sort_lane-10; CI test command at `72fc7ba` | `172f9b1` RTL |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | lane draw 96.7% and 100% (sort_lane-10); top draw 86.7% and 95.0% (CI test command at `72fc7ba`, 531 s); every survivor argued equivalent (Open items) | sort_lane-10; `signoff run --only lock,design,bench,coverage,mutants` | `172f9b1` RTL, bench `72fc7ba` |
-| `sort_lane` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; clean rebuilds of the committed flow with the split route stages give the same figures (sort_lane-11; sort_lane-12 on a new machine) | sort_lane-10, sort_lane-11, sort_lane-12 | flow `fa7f5f7`, `620bf1d`, `7a6447d` |
-| `sort_lane` setup and hold, func and shift, SS, TT and FF | 0 ps or more | setup +47.8 ps, hold +15.0 ps, 36 of 36 slack items | sort_lane-10 | |
+| `sort_lane` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; rebuilt on the current route stage with the same verdict (sort_lane-13, figures in `runs/signoff.csv`) | sort_lane-10, sort_lane-13 | flow `fa7f5f7`, `1cba4e5` |
+| `sort_lane` setup and hold, func and shift, SS, TT and FF | 0 ps or more | setup +49.1 ps, hold +15.0 ps, 36 of 36 slack items | sort_lane-13 | `1cba4e5` |
 | `sort_lane` DRC, LVS, routing, electrical | clean | pass, 0 router violations; the ECO repaired 151 slew misses with 44 cells | sort_lane-10 | |
 | `sort_lane` static IR drop | at most 0.5% a rail | 0.321% VDD, 0.345% VSS | sort_lane-10 | `563d0c7` grid |
 | `sort_lane` insertion delay and skew | 150 ps at SS | mean latency 209.8 ps, skew 33.2 ps, port skew 15.6 ps (sign-off figures) | sort_lane-10 | |
 | `level_bank` tree stage | 0 ps | setup -26.7 ps, hold -43.2 ps, 33,183 cells (16 um north band; placement -7.8 ps against -59.6 ps with 10 um) | level_bank-13 | `fc76979` |
-| `level_bank` global route | no overflow | 0 overflows in 30 passes with the 16 um north band (93 with 10 um, level_bank-12); every update of the global route during repair stopped with GRT-0228, so the bank repairs on placement parasitics (-4.8 ps, +6.8 ps) and the route stage routes it again: 0 overflows, setup -328.4 ps and hold -56.6 ps on that route's parasitics | level_bank-13 | `1741b47` |
-| `level_bank` detailed route | 0 violations | stopped in its tenth iteration after 100 minutes at 5,052 violations (shorts and end-of-line spacing on M2 to M4), falling 5 to 7% an iteration | level_bank-13 run c | `1741b47` |
+| `level_bank` global route | no overflow | 0 overflows in 30 passes without the M5 region adjustments, with M2 to M4 at 0.25/0.15/0.05 (run a) and at the common 0.30/0.20/0.15 (run b); repair on global-route parasitics runs through (no GRT-0228); after the final reroute setup -147.1 ps / hold -0.8 ps (a), -89.9 ps / -39.1 ps (b), 34,557 cells | level_bank-14 | `c07386f` |
+| `level_bank` detailed route | 0 violations | run b 45,542 violations after the first pass, 3,046 after the eleventh (7 minutes a pass on 7 threads), still running at the time of this record; the violations lie in the centre spine and the north band over the inner columns | level_bank-14 run b | `c07386f` with the common M2 to M4 room |
 | `level_bank` insertion delay | 150 ps at SS | 233 to 328 ps (early view of level_bank-06) | level_bank-06 | |
-| `obr_engine` tree stage | 0 ps | setup -16.8 ps, hold -1.3 ps, 22,204 cells, with the south strip at 8.1 um; trunks 446 ps north, 454 ps south | obr_engine-11 run c (lane's routed views, bank's early views) | `a83ed50` |
-| `obr_engine` global route | no overflow | 0 overflows in 51 s (195 with a 7 um south strip under the 200 um bank); repair outside the router's incremental mode from -55.2 ps to -40.7 ps on 17 endpoints, hold +15.0 ps, 22,839 cells; 0 overflows after repair | obr_engine-11 run c | `a83ed50` |
-| `obr_engine` detailed route and final database | 0 violations; 0 ps | 0 router violations (26 min 40 s on 6 threads); extracted, func setup -161.3 ps (decoder beat register to the lanes' record-valid registers), hold +5.3 ps; the ECO left 3,065 router violations and -203.9 ps, so the final database is built without it | obr_engine-11 run c | `a83ed50` |
-| SLVT share | at most 28% of cells | lane 7.5% routed, bank 5.6% repaired, top 4.9% routed | `make layout-figures` on sort_lane-10 and obr_engine-11; level_bank-13 | |
+| `obr_engine` tree stage | 0 ps | setup -14.2 ps, hold +7.5 ps, with the decoder's logic and the busy registers moved to the south strip (placement -2.2 ps, against -61.0 ps before) | obr_engine-12 run b (lane's routed views, bank's early views) | `7f0ecf5` |
+| `obr_engine` global route | no overflow | 0 overflows; after repair setup +10.6 ps, hold +14.8 ps, 23,182 cells, 0 overflows (obr_engine-11: -40.7 ps) | obr_engine-12 run b | `7f0ecf5` |
+| `obr_engine` detailed route and final database | 0 violations; 0 ps | with the decoder's logic moved south: 7 router violations from the 32nd pass to the 43rd, stopped, no routed database (obr_engine-12 run b, `7f0ecf5`); before the move: 0 router violations, extracted func setup -161.3 ps, hold +5.3 ps, and the ECO left 3,065 router violations (obr_engine-11 run c, `a83ed50`) | obr_engine-12, obr_engine-11 | |
+| SLVT share | at most 28% of cells | lane 7.5% routed, bank 7.2% after repair at global route, top 4.5% after repair at global route (4.9% routed in obr_engine-11) | `make layout-figures` on sort_lane-10 and obr_engine-11; stage reports of level_bank-14 and obr_engine-12 | |
 | Spares | at least 2% of area, every point within 30 um | lane 2.97% / 30.0 um routed; top 3.66% / 15.0 um routed (obr_engine-11); bank 2.63% / 22.0 um placed (level_bank-05) | `make layout-figures` on sort_lane-10 and obr_engine-11 | |
 | Utilization | 56% at the start | lane 60.7% routed (`make layout-figures`); bank 55.9% planned, 60.4% placed | sort_lane-10, level_bank-13 | |
 | Scan chains | at most 600 flops and one clock a chain | lane 8 x 407-417, bank 10 x 554-570, top 9 x 540-586 (7 with north-edge ports) and 1 x 55 on `reg_clk` | stitch reports of sort_lane-10, level_bank-07, obr_engine-08 | |
 | Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (`make scan-shift`, sort_lane-10); bank 10 of 10 on its clock-tree netlist; top 52 of 52 on netlists stitched from earlier placed databases | sort_lane-08, level_bank-06; `scripts/scan_shift.py` | |
-| Total placed cells | about 125,000 | 4 x 20,506 + 33,358 + 22,839 = 138,221 (lane routed, bank repaired, top routed) | sort_lane-12, level_bank-13, obr_engine-11 | |
+| Total placed cells | about 125,000 | 4 x 20,506 + 34,557 + 23,182 = 139,763 (lane routed, bank and top after repair at global route) | sort_lane-13, level_bank-14 run b, obr_engine-12 run b | |
 | Setup and hold, `level_bank` and `obr_engine` sign-off | clean | not run | | |
 | Static IR drop at the top | 2.5% a rail | not run; feed points under the bump pads are in `signoff/obr_engine.power.toml` (`make bump-sources`) | | |
 
@@ -77,41 +78,32 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
 
 ## Open items
 
-- `level_bank`: with the 16 um north band the global route clears
-  (level_bank-13), but the router's update of the global route fails in
-  repair, inside its incremental mode and outside it (GRT-0228, a usage
-  count wrapped below zero), so the bank repairs on placement parasitics.
-  Those see -4.8 ps where the global route's parasitics then give
-  -328.4 ps: the slices' write-data select nets span a column's height and
-  cross a memory pair. Detailed routing of that database was converging
-  slowly (see level_bank-13) and was stopped. The next steps are a repair
-  that sees routed lengths and less crowding in the narrow west and east
-  spines. The region adjustments of M5 over the memories, which only the
-  bank uses, are the likely cause of the router's wrapped count: without
-  them, in a scratch probe, the global route cleared in a third of the
-  time and repair on its parasitics ran through, from -418.1 ps to
-  -7.0 ps of setup (level_bank-13).
-  GDS, views and sign-off of the bank follow.
-- `obr_engine`: on the lane's routed views and the bank's early views the
-  top routes with no overflow and no router violations (obr_engine-11).
-  Its GDS and sign-off wait for the bank's GDS and final views, and IR
-  against the bump feed points follows. The worst paths run from the
-  decoder's beat register to the lanes' record-valid registers, whose
-  launch clock arrives about 130 ps after the capture clock on the south
-  trunk (a leaf buffer of 120.6 ps ahead of the decoder's cloned clock
-  gates). The top's grid still differs from the specification's strap
-  plan (obr_engine-01).
-- The top still runs on the bank's early views (from its tree stage). Its
-  timing views must be rewritten from the routed bank.
+- `level_bank`: without the M5 region adjustments the global route clears
+  and repair on its parasitics runs through, but no repair follows the final
+  reroute, which reads the bank at -89.9 ps of setup and -39.1 ps of hold
+  (level_bank-14 run b). The crossbar's paths from the lanes' skid queues to
+  the slices' data registers carry weak drivers on long select nets there.
+  The detailed router's violations lie in the centre spine between 60 and
+  145 um of height and in the north band over the inner columns, where the
+  wires, not the cells, are crowded; the outer spines, whose rows are the
+  fullest, hold almost none. A narrower centre spine overflowed the global
+  route (run c), and keeping more of M2 to M4 from the global router moved
+  the overflow onto M5 across the block at mid height (run d2). The next
+  step is to relieve the centre spine's wiring, then GDS, views (one
+  corner a session) and sign-off.
+- `obr_engine`: with the decoder's logic and the busy registers kept in the
+  south strip, the top's repaired global route meets setup and hold on the
+  bank's early views (obr_engine-12). Its detailed route held 7 violations
+  from its 28th pass on, at a spot in the south strip (x 260 to 272 um, y 5
+  to 8 um) among the moved cells. GDS and sign-off wait for the bank's GDS
+  and final views; the top's timing views of the bank must be rewritten
+  from the routed bank. IR against the bump feed points follows. The top's
+  grid still differs from the specification's strap plan (obr_engine-01).
 - The ECO stage on the routed top stopped twice on pins without an access
   point (DRT-1231) and then routed every signal net afresh, leaving 3,065
   router violations and a worse setup (obr_engine-11); the router also
   rewires clock root nets, so the stage is not yet fit for a metal-only
   respin.
-- The flow's shift-mode SDC of the top sets the input delay of
-  `scan_in[9]`, which feeds the `reg_clk` chain, against `core_clk`, so
-  the flow's own shift report reads that crossing 1.7 ns short
-  (obr_engine-11).
 - The partitions' insertion delays (lane 210 ps mean by sign-off in
   sort_lane-10, bank about 280 ps) exceed the specification's 150 ps.
 - Flat timing (`make flat-timing`) and the clock report have run only on
