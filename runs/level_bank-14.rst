@@ -101,13 +101,18 @@ fewer cells and was worse on both sides, so the option was withdrawn
 Run a's detailed route started at more violations than level_bank-13's
 and was stopped after its second pass. Run b's, with the common room on
 M2 to M4, came down faster after its fourth pass, on 7 threads at about 7
-minutes a pass:
+minutes a pass up to the tenth and 25 to 40 minutes a pass after it. Its
+pass 17, which rips up more widely, went back up to 4,940, and the
+run was still going when the stop came:
 
 .. code-block:: text
 
    pass        0       1       2       3       4      5      6      7      8      9      10
    run a       45,859  29,960
    run b       45,542  25,376  26,898  12,984  8,734  6,873  6,035  5,255  4,780  4,251  3,046
+
+   pass        11      12      13      14      15      16      17
+   run b       2,261   1,855   1,593   1,436   1,219   1,126   4,940
 
 The router's report after pass 4 (``route_drc.rpt-4.rpt``, 8,734
 violations) places them, in bins of 4 x 10 um, in the centre spine
@@ -152,3 +157,28 @@ Detailed route                     5,052 (pass 8)  29,960 (pass 1) see below
 =================================  ==============  ==============  ==============
 
 The picture (``runs/level_bank-14.png``) is of run b's placement.
+
+6 Probe
+=======
+
+A scratch session, not part of the flow, routed run b's tree-stage
+database globally with M3 alone at 0.30. It left 121 overflows, 93 of them
+on M5, so keeping M3 from the global router moves the centre spine's
+vertical wires onto M5 over the memories, where they overflow at mid
+height as in run d2:
+
+.. code-block:: text
+
+   M3   386064   284434   73.68%   0 /  1 /  21
+   M5   597968   359580   60.13%   0 /  1 /  93
+   Total  2183309  1128115  51.67%  2 /  4 / 121
+
+7 Not checked
+=============
+
+Run b's detailed route was still running when this record was written, so
+the bank has no routed database, router report, GDS, views or sign-off
+run. Where the mid-height M5 overflow of runs d2 and the probe comes from
+(the lanes' write buses enter the bank within 45 um of its mid height)
+was not traced. The hold miss at the consumer's row register was not
+looked into beyond its path.

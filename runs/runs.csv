@@ -37,5 +37,5 @@ obr_engine-10,obr_engine,7a6447d (run a) and b975b2c (run b) on early views of s
 level_bank-13,level_bank,fc76979 (a) b975b2c (b) 1741b47 (c) clean folder,route; global route 0 overflow; repair on placement parasitics; detailed route stopped at 5052 violations after 9 iterations,-328.4,-117714.0,-56.6,0,5052,5108.0,60.4,33358
 obr_engine-11,obr_engine,b975b2c (a) 1741b47 (b) a83ed50 (c) on views of sort_lane-12 and the early views of level_bank-13,final (ECO=0); a 195 and b 167 global-route overflows; c 0 overflows and 0 router violations; ECO left 3065 router violations,-161.3,-8488.4,5.3,0,0,3907.4,,22839
 sort_lane-13,sort_lane,1cba4e5 from the tree stage,gds and signoff (PASS),49.1,0.0,15.0,0,0,2869.3,,20506
-level_bank-14,level_bank,c07386f (a; b with common M2-M4 room) 678cf20 (c) d72b7de (d d2),route; a b global route 0 overflow and repair on global-route parasitics; c 136 and d2 527 overflows; b detailed route 1855 violations after 12 passes (running),-89.9,-9660.7,-39.1,0,1855,5325.5,60.4,34557
+level_bank-14,level_bank,c07386f (a; b with common M2-M4 room) 678cf20 (c) d72b7de (d d2),route; a b global route 0 overflow and repair on global-route parasitics; c 136 and d2 527 overflows; b detailed route 4940 violations after pass 17 (1126 after pass 16; not finished),-89.9,-9660.7,-39.1,0,4940,5325.5,60.4,34557
 obr_engine-12,obr_engine,117954b (a) 7f0ecf5 (b) on views of sort_lane-12 and the early views of level_bank-13,route stopped; a repaired -226.1 ps; b repaired +10.6 ps hold +14.8 ps; b detailed route 7 violations from pass 32 to 43,10.6,0.0,14.8,0,7,4007.0,,23182

@@ -42,7 +42,7 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `sort_lane` insertion delay and skew | 150 ps at SS | mean latency 209.8 ps, skew 33.2 ps, port skew 15.6 ps (sign-off figures) | sort_lane-10 | |
 | `level_bank` tree stage | 0 ps | setup -26.7 ps, hold -43.2 ps, 33,183 cells (16 um north band; placement -7.8 ps against -59.6 ps with 10 um) | level_bank-13 | `fc76979` |
 | `level_bank` global route | no overflow | 0 overflows in 30 passes without the M5 region adjustments, with M2 to M4 at 0.25/0.15/0.05 (run a) and at the common 0.30/0.20/0.15 (run b); repair on global-route parasitics runs through (no GRT-0228); after the final reroute setup -147.1 ps / hold -0.8 ps (a), -89.9 ps / -39.1 ps (b), 34,557 cells | level_bank-14 | `c07386f` |
-| `level_bank` detailed route | 0 violations | run b 45,542 violations after the first pass, 3,046 after the eleventh (7 minutes a pass on 7 threads), still running at the time of this record; the violations lie in the centre spine and the north band over the inner columns | level_bank-14 run b | `c07386f` with the common M2 to M4 room |
+| `level_bank` detailed route | 0 violations | run b 45,542 violations after pass 0, 1,126 after pass 16 and 4,940 after pass 17 (7 to 40 minutes a pass on 7 threads), not finished; the violations lie in the centre spine and the north band over the inner columns | level_bank-14 run b | `c07386f` with the common M2 to M4 room |
 | `level_bank` insertion delay | 150 ps at SS | 233 to 328 ps (early view of level_bank-06) | level_bank-06 | |
 | `obr_engine` tree stage | 0 ps | setup -14.2 ps, hold +7.5 ps, with the decoder's logic and the busy registers moved to the south strip (placement -2.2 ps, against -61.0 ps before) | obr_engine-12 run b (lane's routed views, bank's early views) | `7f0ecf5` |
 | `obr_engine` global route | no overflow | 0 overflows; after repair setup +10.6 ps, hold +14.8 ps, 23,182 cells, 0 overflows (obr_engine-11: -40.7 ps) | obr_engine-12 run b | `7f0ecf5` |
