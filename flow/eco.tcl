@@ -57,6 +57,26 @@ proc net_pins {block} {
   return $nets
 }
 
+# Nets named in a router report, and the boxes of its violations
+proc report_violations {report} {
+  set violations {}
+  if {![file exists $report]} {
+    return $violations
+  }
+  set nets {}
+  foreach line [split [exec cat $report] "\n"] {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      set nets {}
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend nets $name
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend violations [list $nets [list $x0 $y0 $x1 $y1]]
+    }
+  }
+  return $violations
+}
+
 proc slack_figure {min_max} {
   format "%.1f ps (TNS %.1f)" [sta::time_sta_ui [sta::worst_slack_cmd $min_max]] \
     [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]]
@@ -79,12 +99,14 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_before [sta::max_slew_violation_count]
+set route_violations [report_violations $out_dir/route_drc.rpt]
 set summary [list setup_before [slack_figure max] hold_before [slack_figure min] \
-  hold_margin "$hold_margin ps" slew_misses_before $slew_before]
+  hold_margin "$hold_margin ps" slew_misses_before $slew_before \
+  route_violations_before [llength $route_violations]]
 
 # Hold counts as missed below its margin, because flat timing at the top
 # reads a few picoseconds worse than the block alone.
-if {$setup_before >= 0 && $hold_before >= $hold_margin && $slew_before == 0} {
+if {$setup_before >= 0 && $hold_before >= $hold_margin && $slew_before == 0 && ![llength $route_violations]} {
   file copy -force $out_dir/5_route.odb $out_dir/5_2_eco.odb
   file mtime $out_dir/5_2_eco.odb [clock seconds]
   write_flow_summary $out_dir/eco_report.txt [concat $summary {eco "nothing to repair, 5_route.odb copied"}]
@@ -154,6 +176,70 @@ dict for {name pins} [net_pins $block] {
     lappend rerouted $name
   }
 }
+# Violations that the route stage's last passes could not clear lie where
+# one spot's wiring is stuck. Every signal net of a cell within a micron of
+# such a violation, and every net that it names, is routed afresh.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach $dbu
+set bucket [expr {10 * $dbu}]
+set cells_by_bucket {}
+if {[llength $route_violations]} {
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    for {set bx [expr {[$cell xMin] / $bucket}]} {$bx <= [$cell xMax] / $bucket} {incr bx} {
+      for {set by [expr {[$cell yMin] / $bucket}]} {$by <= [$cell yMax] / $bucket} {incr by} {
+        dict lappend cells_by_bucket "$bx,$by" $inst
+      }
+    }
+  }
+}
+set cleared {}
+foreach violation $route_violations {
+  lassign $violation names box
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend cleared $net
+    }
+  }
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  set x0 [expr {$x0 - $reach}]
+  set y0 [expr {$y0 - $reach}]
+  set x1 [expr {$x1 + $reach}]
+  set y1 [expr {$y1 + $reach}]
+  set nearby {}
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      if {[dict exists $cells_by_bucket "$bx,$by"]} {
+        lappend nearby {*}[dict get $cells_by_bucket "$bx,$by"]
+      }
+    }
+  }
+  foreach inst [lsort -unique $nearby] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMax] < $x0 || [$cell xMin] > $x1 || [$cell yMax] < $y0 || [$cell yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend cleared $net
+      }
+    }
+  }
+}
+foreach net [lsort -unique $cleared] {
+  unroute $net
+  lappend rerouted [$net getName]
+}
+set cleared_nets [llength [lsort -unique $cleared]]
+
 global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 
 set fill_masters {}
@@ -210,7 +296,7 @@ if {[file exists $out_dir/eco_drc.rpt]} {
 }
 lappend summary setup_after [slack_figure max] hold_after [slack_figure min] \
   slew_misses_after [sta::max_slew_violation_count] cells_added $added cells_resized $resized nets_rerouted [llength [lsort -unique $rerouted]] \
-  router_violations $drc_count router_runs $attempt \
+  nets_cleared_of_violations $cleared_nets router_violations $drc_count router_runs $attempt \
   eco_minutes [format "%.1f" [expr {([clock seconds] - $start) / 60.0}]]
 write_flow_summary $out_dir/eco_report.txt $summary
 
