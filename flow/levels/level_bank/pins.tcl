@@ -31,19 +31,23 @@ set_io_pin_constraint -region "right:$middle-[expr {$middle + $reach}]" -pin_nam
 # each consumer bit beside the updater's. Left to the pin placer they
 # gathered over 12 um at the centre, and their 2,048 mux inputs filled the
 # north band there with 880 of the detailed router's 1,126 violations after
-# its 16th pass (level_bank-14).
-set core [[ord::get_db_block] getCoreArea]
-set return_west [expr {[microns [$core xMin]] + 8.0}]
-set return_step [expr {([microns [$core xMax]] - 8.0 - $return_west) / 64}]
+# its 16th pass (level_bank-14). The updater's requests keep the west end
+# and the other north ports the east end, where the placer had put them.
+set die_east [microns [$die xMax]]
+set return_west 10.0
+set return_east [expr {$die_east - 8.4}]
+set return_step [expr {($return_east - $return_west) / 64}]
 for {set bit 0} {$bit < 64} {incr bit} {
   set west [expr {$return_west + $bit * $return_step}]
   set_io_pin_constraint -region [format "top:%.3f-%.3f" $west [expr {$west + $return_step}]] \
     -pin_names [list "cons_rsp_data\[$bit\]" "upd_rsp_data\[$bit\]"]
 }
 set returns [concat [ports_matching cons_rsp_data*] [ports_matching upd_rsp_data*]]
+set requests [ports_matching upd_req_*]
 set north_ports [concat [ports_matching upd_*] [ports_matching cons_*] [ports_matching done_*]]
-set_io_pin_constraint -region "top:*" \
-  -pin_names [lmap port $north_ports {expr {$port in $returns ? [continue] : $port}}]
+set_io_pin_constraint -region "top:0-$return_west" -pin_names $requests
+set_io_pin_constraint -region [format "top:%.3f-%.3f" $return_east $die_east] \
+  -pin_names [lmap port $north_ports {expr {$port in $returns || $port in $requests ? [continue] : $port}}]
 set_io_pin_constraint -region "bottom:*" \
   -pin_names [concat [ports_matching core_*] [ports_matching scan_*]]
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
