@@ -56,7 +56,14 @@ set overflow [route_globally $out_dir/route_congestion.rpt]
 
 # Repair and detailed routing on an overflowing global route take hours
 # and cannot end clean, so the stage stops here with the routed database.
-if {$overflow != 0} {
+# A level may carry a few overflows of this first route into repair
+# (first_route_overflow in its route settings), since the final reroute,
+# with a route from scratch behind it, must still clear every one.
+set overflow_carried 0
+if {[info exists first_route_overflow]} {
+  set overflow_carried $first_route_overflow
+}
+if {$overflow > $overflow_carried} {
   write_db $out_dir/5_1_groute_overflow.odb
   error "global route left $overflow overflows (see route_congestion.rpt)"
 }

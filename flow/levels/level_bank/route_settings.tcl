@@ -20,3 +20,9 @@
 # leaves the detailed router the room that it lacked among the cell pins.
 set route_adjustment_overrides {M5 0.0 M6 0.0}
 set global_route_iterations    30
+
+# With the read returns spread along the north edge, the first global route
+# left 19 overflows in four cells of the gap between the memory rows at
+# 92 um, beside the pins of bank 6 and over bank 14 (level_bank-15). So few
+# are carried into repair, whose final reroute must clear them.
+set first_route_overflow 25
