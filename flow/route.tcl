@@ -51,10 +51,16 @@ check_supply_pins
 # ----------------------------------------------------------------------------
 # The router writes its violations every fourth pass, so that a run stopped
 # for not converging still shows where they lie (level_bank-13 had none).
+# ROUTE_PASSES caps the passes of a trial run, whose database then keeps
+# its violations for the later stages to be judged on.
+set route_passes 64
+if {[info exists ::env(ROUTE_PASSES)]} {
+  set route_passes $::env(ROUTE_PASSES)
+}
 detailed_route \
   -output_drc $out_dir/route_drc.rpt \
   -drc_report_iter_step 4 \
-  -droute_end_iter 64 \
+  -droute_end_iter $route_passes \
   -verbose 1
 
 write_db $out_dir/5_route.odb
