@@ -134,8 +134,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $moving [$inst getName]]
       || [$box yMin] >= $strip_high} continue
-  set bin [expr {max(0, min($bins - 1, ([$box xCenter] - [$core xMin]) / $bin_width))}]
-  lset used $bin [expr {[lindex $used $bin] + double([$box dx]) * [$box dy]}]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set bin [expr {max(0, min($bins - 1, ($centre - [$core xMin]) / $bin_width))}]
+  set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+  lset used $bin [expr {[lindex $used $bin] + $area}]
 }
 set targets {}
 dict for {name inst} $moving {
