@@ -85,8 +85,8 @@ set decoder_registers [lmap inst [$block getInsts] {
 # A cell goes to the mean x of the cells that it connects to in the south,
 # since at its own x the cells piled up under the bank's south-east corner
 # and a net from the north took the west channel around the bank.
-proc south_target {inst} {
-  global centre_y
+proc move_south {inst} {
+  global centre_y south_row
   set xs {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -98,78 +98,29 @@ proc south_target {inst} {
       }
     }
   }
-  if {![llength $xs]} {
-    return [[$inst getBBox] xMin]
+  set x [[$inst getBBox] xMin]
+  if {[llength $xs]} {
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
   }
-  expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}
+  $inst setLocation $x $south_row
 }
 
 set backward [logic_cone $decoder_registers backward]
 set units [$block getDbUnitsPerMicron]
-set moving {}
+set south_row [expr {round([dict get $strip_y south] * $units)}]
+set moved 0
 dict for {name inst} [logic_cone $decoder_registers forward] {
   if {[dict exists $backward $name] && [microns [[$inst getBBox] yMin]] > $centre_y} {
-    dict set moving $name $inst
+    move_south $inst
+    incr moved
   }
 }
 foreach inst $decoder_registers {
   if {[microns [[$inst getBBox] yMin]] > $centre_y} {
-    dict set moving [$inst getName] $inst
+    move_south $inst
+    incr moved
   }
 }
-
-# Moved at their targets alone, the 506 cells filled the strip to 91% over
-# 40 um, where the detailed router stopped at 7 violations (obr_engine-12)
-# and at 700 (obr_engine-13). Each cell therefore takes the nearest 5 um
-# bin of the strip whose cells stay under the fill limit.
-set fill_limit  0.70
-set core        [$block getCoreArea]
-set strip_low   [$core yMin]
-set strip_high  [expr {[$bank yMin] - round($macro_halo * $units)}]
-set bin_width   [expr {round(5.0 * $units)}]
-set bins        [expr {[$core dx] / $bin_width + 1}]
-set bin_area    [expr {double($bin_width) * ($strip_high - $strip_low)}]
-set used        [lrepeat $bins 0.0]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $moving [$inst getName]]
-      || [$box yMin] >= $strip_high} continue
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  set bin [expr {max(0, min($bins - 1, ($centre - [$core xMin]) / $bin_width))}]
-  set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
-  lset used $bin [expr {[lindex $used $bin] + $area}]
-}
-set targets {}
-dict for {name inst} $moving {
-  lappend targets [list $inst [south_target $inst]]
-}
-set south_row [expr {round([dict get $strip_y south] * $units)}]
-set moved 0
-set displaced 0
-foreach target [lsort -integer -index 1 $targets] {
-  lassign $target inst x
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  set home [expr {max(0, min($bins - 1, ($x - [$core xMin]) / $bin_width))}]
-  set chosen $home
-  for {set step 0} {$step < $bins} {incr step} {
-    foreach bin [list [expr {$home - $step}] [expr {$home + $step}]] {
-      if {$bin >= 0 && $bin < $bins && [lindex $used $bin] + $area <= $fill_limit * $bin_area} {
-        set chosen $bin
-        break
-      }
-    }
-    if {$chosen != $home || [lindex $used $home] + $area <= $fill_limit * $bin_area} break
-  }
-  lset used $chosen [expr {[lindex $used $chosen] + $area}]
-  if {$chosen != $home} {
-    set x [expr {[$core xMin] + $chosen * $bin_width + $bin_width / 2}]
-    incr displaced
-  }
-  $inst setLocation $x $south_row
-  incr moved
-}
-puts "decoder: $displaced of the moved cells placed away from their target for the fill limit"
 puts "decoder: $moved cells moved to the south strip"
 
 # ----------------------------------------------------------------------------
