@@ -39,3 +39,6 @@ obr_engine-11,obr_engine,b975b2c (a) 1741b47 (b) a83ed50 (c) on views of sort_la
 sort_lane-13,sort_lane,1cba4e5 from the tree stage,gds and signoff (PASS),49.1,0.0,15.0,0,0,2869.3,,20506
 level_bank-14,level_bank,c07386f (a; b with common M2-M4 room) 678cf20 (c) d72b7de (d d2),route; a b global route 0 overflow and repair on global-route parasitics; c 136 and d2 527 overflows; b detailed route 4940 violations after pass 17 (1126 after pass 16; not finished),-89.9,-9660.7,-39.1,0,4940,5325.5,60.4,34557
 obr_engine-12,obr_engine,117954b (a) 7f0ecf5 (b) on views of sort_lane-12 and the early views of level_bank-13,route stopped; a repaired -226.1 ps; b repaired +10.6 ps hold +14.8 ps; b detailed route 7 violations from pass 32 to 43,10.6,0.0,14.8,0,7,4007.0,,23182
+level_bank-15,level_bank,2552fa1 (floorplan to tree) 0bdc555 (global route),global route stopped: 19 overflows first and 22 after repair,-59.5,-264.8,8.6,22,,5150.0,61.1,33337
+level_bank-16,level_bank,flow of c07386f with the route stage of 513effa on level_bank-14 run b's global route,final and GDS (detailed route capped at 10 passes; ECO=0),-137.7,-37506.0,-46.7,0,3046,5325.5,,34557
+obr_engine-13,obr_engine,2552fa1 (a a2) c4c0c44 (b) on views of sort_lane-13 and the early views of level_bank-15,a route stopped after pass 14 (712); a2 final with 12 passes (ECO=0); b placement -71.9 ps withdrawn,-101.0,-2848.7,-44.0,0,794,3987.1,,23203

@@ -15,8 +15,9 @@ routed, repaired by the scripted ECO stage, streamed and signed off
 sort_lane-13). Without its M5 region adjustments the bank's global route
 clears and repair on global-route parasitics runs through
 (level_bank-14), but its detailed route converges slowly on wiring
-crowded in the centre spine and the north band, and the bank has no routed
-database yet. With the decoder's logic kept in the south strip, the top's
+crowded in the centre spine and the north band. Its first routed database
+and GDS come from a detailed route capped at ten passes, with 3,046 router
+violations left (level_bank-16). With the decoder's logic kept in the south strip, the top's
 repaired global route meets setup and hold on early bank views
 (obr_engine-12). The bank's GDS and the bank's and top's sign-off runs
 are still open.
@@ -42,10 +43,13 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `sort_lane` insertion delay and skew | 150 ps at SS | mean latency 209.8 ps, skew 33.2 ps, port skew 15.6 ps (sign-off figures) | sort_lane-10 | |
 | `level_bank` tree stage | 0 ps | setup -26.7 ps, hold -43.2 ps, 33,183 cells (16 um north band; placement -7.8 ps against -59.6 ps with 10 um) | level_bank-13 | `fc76979` |
 | `level_bank` global route | no overflow | 0 overflows in 30 passes without the M5 region adjustments, with M2 to M4 at 0.25/0.15/0.05 (run a) and at the common 0.30/0.20/0.15 (run b); repair on global-route parasitics runs through (no GRT-0228); after the final reroute setup -147.1 ps / hold -0.8 ps (a), -89.9 ps / -39.1 ps (b), 34,557 cells | level_bank-14 | `c07386f` |
+| `level_bank` first routed database | 0 violations; 0 ps | detailed route capped at 10 passes on run b's global route: 3,046 router violations; extracted func setup -137.7 ps, hold -46.7 ps, shift hold -34.0 ps; GDS and views of three corners written, ECO skipped | level_bank-16 | flow of `c07386f`, route stage `513effa` |
+| `level_bank` read returns spread along the north edge | no overflow | first global route 19 overflows, after repair 22, all vertical at the middle memory gap (92 to 94 um) in the centre spine; stage stopped | level_bank-15 | `2552fa1`, `0bdc555` |
 | `level_bank` detailed route | 0 violations | run b 45,542 violations after pass 0, 1,126 after pass 16 and 4,940 after pass 17 (7 to 40 minutes a pass on 7 threads), not finished; the violations lie in the centre spine and the north band over the inner columns | level_bank-14 run b | `c07386f` with the common M2 to M4 room |
 | `level_bank` insertion delay | 150 ps at SS | 233 to 328 ps (early view of level_bank-06) | level_bank-06 | |
 | `obr_engine` tree stage | 0 ps | setup -14.2 ps, hold +7.5 ps, with the decoder's logic and the busy registers moved to the south strip (placement -2.2 ps, against -61.0 ps before) | obr_engine-12 run b (lane's routed views, bank's early views) | `7f0ecf5` |
 | `obr_engine` global route | no overflow | 0 overflows; after repair setup +10.6 ps, hold +14.8 ps, 23,182 cells, 0 overflows (obr_engine-11: -40.7 ps) | obr_engine-12 run b | `7f0ecf5` |
+| `obr_engine` on level_bank-15's early views | 0 violations; 0 ps | placement +38.9 ps; global route +10.0 / +13.1 ps, 0 overflows; detailed route 712 violations after pass 14, nearly all at x 240 to 280 um in the south strip (86 to 91% fill); capped at 12 passes, extracted func setup -101.0 ps, hold -44.0 ps with 794 left; a 70% fill cap on the moved cells read -71.9 ps at placement and was withdrawn | obr_engine-13 | `2552fa1` |
 | `obr_engine` detailed route and final database | 0 violations; 0 ps | with the decoder's logic moved south: 7 router violations from the 32nd pass to the 43rd, stopped, no routed database (obr_engine-12 run b, `7f0ecf5`); before the move: 0 router violations, extracted func setup -161.3 ps, hold +5.3 ps, and the ECO left 3,065 router violations (obr_engine-11 run c, `a83ed50`) | obr_engine-12, obr_engine-11 | |
 | SLVT share | at most 28% of cells | lane 7.5% routed, bank 7.2% after repair at global route, top 4.5% after repair at global route (4.9% routed in obr_engine-11) | `make layout-figures` on sort_lane-10 and obr_engine-11; stage reports of level_bank-14 and obr_engine-12 | |
 | Spares | at least 2% of area, every point within 30 um | lane 2.97% / 30.0 um routed; top 3.66% / 15.0 um routed (obr_engine-11); bank 2.63% / 22.0 um placed (level_bank-05) | `make layout-figures` on sort_lane-10 and obr_engine-11 | |
@@ -91,6 +95,16 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
   the overflow onto M5 across the block at mid height (run d2). The next
   step is to relieve the centre spine's wiring, then GDS, views (one
   corner a session) and sign-off.
+- `level_bank` and `obr_engine` have final databases only from capped
+  detailed routes (level_bank-16, 3,046 violations; obr_engine-13, 794),
+  and `signoff run` has not yet been run on either. The spread read
+  returns of level_bank-15 did not clear global route: the spines'
+  vertical demand peaks at the middle memory gap, where the lanes' write
+  buses enter and the crossbar fans out to every slice. The top's
+  remaining router spot is the south strip under the east lanes, where the
+  moved decoder cells fill the strip to about 90%. The ECO stage now
+  routes afresh the nets at leftover router violations (`895c209`), tried
+  so far only as a dry test of its net selection.
 - `obr_engine`: with the decoder's logic and the busy registers kept in the
   south strip, the top's repaired global route meets setup and hold on the
   bank's early views (obr_engine-12). Its detailed route held 7 violations
