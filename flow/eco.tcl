@@ -251,6 +251,13 @@ global_connect
 check_placement -verbose
 check_supply_pins
 
+# ECO_PASSES caps the router's passes of a trial run, as ROUTE_PASSES does
+# in the route stage; a patch that keeps violations is not taken as finished.
+set eco_passes 64
+if {[info exists ::env(ECO_PASSES)]} {
+  set eco_passes $::env(ECO_PASSES)
+}
+
 # The router can stop on a pin of an untouched net whose access points all
 # lie outside its window (DRT-1231). The nets of the pins named lose their
 # wires and the router runs again, and on a second failure every signal net
@@ -258,7 +265,8 @@ check_supply_pins
 file delete -force $out_dir/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -drc_report_iter_step 4 \
+    -droute_end_iter $eco_passes -verbose 1} message]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [utl::teeStringEnd]]
   if {!$failed} {
     break
