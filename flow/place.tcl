@@ -27,6 +27,39 @@ if {[file exists flow/levels/$level/crossings.tcl]} {
   source flow/levels/$level/crossings.tcl
   estimate_parasitics -placement
 }
+# Every switching port needs a buffer or a register behind it. An input
+# that also feeds logic takes a buffer before all of its loads, since the
+# consumer's address bits met the bank-select XNOR directly (level_bank-16).
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]
+  }
+}
+set ports_buffered 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"
+      || $net eq "NULL" || $net in $clock_nets} {
+    continue
+  }
+  set meets_logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match {*DFF*} [$master getName]]
+        && ![regexp {^(SDF|DHL|DLL|ICG|BUF|HB)} [$master getName]]} {
+      set meets_logic 1
+    }
+  }
+  if {$meets_logic} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
+      -buffer_name input_buffer_$ports_buffered -net_name input_net_$ports_buffered
+    incr ports_buffered
+  }
+}
+puts "input ports buffered: $ports_buffered"
+
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 

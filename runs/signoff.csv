@@ -1,4 +1,19 @@
 name,figure,value
+level_bank,bench_cycles,655
+level_bank,bench_lockstep_levels_per_cycle,2.926
+level_bank,bench_rebuild_levels_per_cycle,3.127
+level_bank,cell_area_um2,5325.46
+level_bank,core_area_um2,22826.8
+level_bank,die_area_um2,23508.3
+level_bank,excepted_endpoints,0
+level_bank,exceptions,2
+level_bank,hold_slack_ns,-0.047216
+level_bank,period_ns,1
+level_bank,power_mw,107.291
+level_bank,setup_slack_ns,-0.137682
+level_bank,synth_cells,26791
+level_bank,timed_endpoints,26436
+level_bank,wire_length_um,654585
 sort_lane,bench_cycles,655
 sort_lane,bench_lockstep_levels_per_cycle,2.926
 sort_lane,bench_rebuild_levels_per_cycle,3.127
