@@ -156,6 +156,8 @@ module obr_tb;
   int            records_accepted;
   int            beats_accepted;
   int            upd_transfers;
+  longint        upd_sent_edge[int];
+  longint        upd_return_edge[int];
   int            snap_transfers;
   longint        first_snap_after_reset;
   longint        first_upd_after_reset;
@@ -227,6 +229,13 @@ module obr_tb;
   int            cons_longest_run;
   bit            capture_on;
   logic [WORD_BITS-1:0] captured[int];
+  bit            sample_record;
+  logic [WORD_BITS-1:0] sampled_words[longint];
+
+  typedef struct {
+    longint               offset;
+    logic [ADDR_BITS-1:0] address;
+  } timed_read_t;
 
   // register port
   realtime       reg_ack_time;
@@ -745,6 +754,7 @@ module obr_tb;
           responses_while_held++;
         end
         board.updater_response(cycle, upd_raddr, upd_rdata);
+        upd_return_edge[int'(upd_raddr)] = cycle;
       end
     end
     if (upd_valid && !upd_ready && !in_core_reset) begin
@@ -774,6 +784,7 @@ module obr_tb;
       probe_transfers++;
     end
     upd_transfers++;
+    upd_sent_edge[int'(upd_addr)] = cycle;
     upd_pending = 1'b0;
     if (upd_current.release_host) begin
       host_hold_open    = 1'b0;
@@ -790,6 +801,9 @@ module obr_tb;
       if (cons_rvalid) begin
         if (capture_on) begin
           captured[int'(entry.address)] = cons_rdata;
+        end
+        if (sample_record) begin
+          sampled_words[entry.sample] = cons_rdata;
         end
         if (entry.check_data) begin
           board.checked_consumer++;
@@ -1477,6 +1491,429 @@ module obr_tb;
                                    : "only the final ask level of the final book loses its bank",
                   errors_before);
     end
+
+    run_dispatch_order(book);
+  endtask
+
+  // ==========================================================================
+  // Lone books with timed consumer reads
+  // ==========================================================================
+  // A book alone in its lane repeats its timing exactly from one replay to the
+  // next, so a consumer read sampled at a fixed offset from the edge that took
+  // its header meets the same lane write every time. The other lanes either
+  // stand idle or hold an open book, whose records are not yet all sent and
+  // which therefore writes nothing to the bank.
+  function automatic timed_read_t timed(longint offset, logic [ADDR_BITS-1:0] address);
+    timed_read_t read;
+    read.offset  = offset;
+    read.address = address;
+    return read;
+  endfunction
+
+  task automatic send_records(obr_book book, int first, int last);
+    obr_item item;
+    item = new();
+    for (int index = first; index <= last; index++) begin
+      item.add_record(book.records[index], book);
+    end
+    host_items.push_back(item);
+    while (!host_idle()) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Header and the first records only, so that the book holds its lane open
+  task automatic open_book(obr_book book, int records);
+    send_records(book, 0, records - 1);
+    while (!busy_mask[book.slot]) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic finish_book(obr_book book, int sent);
+    send_records(book, sent, book.records.size() - 1);
+    while (busy_mask[book.slot]) begin
+      @(posedge core_clk);
+    end
+    cycles(20);
+  endtask
+
+  task automatic check_reads_sampled(input timed_read_t reads[$], input longint header);
+    foreach (reads[index]) begin
+      if (!sampled_words.exists(header + reads[index].offset)) begin
+        fail($sformatf("consumer read of %03h not sampled at header + %0d", reads[index].address,
+                       reads[index].offset));
+      end
+    end
+  endtask
+
+  task automatic replay_timed(input obr_book book, input timed_read_t reads[$],
+                              output longint header, output longint took);
+    longint earlier;
+    earlier = header_at[book.slot];
+    host_add_book(book);
+    while (header_at[book.slot] == earlier) begin
+      @(posedge core_clk);
+    end
+    header = header_at[book.slot];
+    foreach (reads[index]) begin
+      consumer_read(reads[index].address, header + reads[index].offset);
+    end
+    while (busy_fall_at[book.slot] == NEVER || busy_fall_at[book.slot] < header) begin
+      @(posedge core_clk);
+    end
+    wait_consumer_idle();
+    cycles(20);
+    took = busy_fall_at[book.slot] - header;
+    check_reads_sampled(reads, header);
+  endtask
+
+  task automatic time_alone(input obr_book book, output longint lone);
+    timed_read_t none[$];
+    longint      header;
+    longint      again;
+    replay_timed(book, none, header, lone);
+    replay_timed(book, none, header, again);
+    if (again != lone) begin
+      fail($sformatf("a lone book of slot %0d took %0d cycles, then %0d", book.slot, lone, again));
+    end
+  endtask
+
+  // A lone book sets the lanes' order, then two books go out with their
+  // records in the same beats
+  task automatic replay_pair(input obr_book leader, input obr_book books[2],
+                             input timed_read_t reads[$], input timed_read_t update,
+                             output longint header);
+    timed_read_t none[$];
+    longint      took;
+    longint      earlier;
+    replay_timed(leader, none, header, took);
+    earlier     = header_at[books[0].slot];
+    host_groups = 1'b1;
+    foreach (books[index]) begin
+      host_add_book(books[index]);
+    end
+    while (header_at[books[0].slot] == earlier) begin
+      @(posedge core_clk);
+    end
+    header = header_at[books[0].slot];
+    foreach (reads[index]) begin
+      consumer_read(reads[index].address, header + reads[index].offset);
+    end
+    if (update.offset != NEVER) begin
+      while (cycle < header + update.offset - 1) begin
+        @(posedge core_clk);
+      end
+      updater_read(update.address);
+    end
+    while (!host_idle() || busy_mask[books[0].slot] || busy_mask[books[1].slot]) begin
+      @(posedge core_clk);
+    end
+    host_groups = 1'b0;
+    wait_consumer_idle();
+    wait_updater_idle();
+    cycles(20);
+    check_reads_sampled(reads, header);
+  endtask
+
+  // An updater read on an idle engine, then behind four consumer reads of
+  // its bank. The read sent at edge t meets the arbitration together with a
+  // consumer read sampled at edge t + lead.
+  task automatic time_updater_read(input logic [ADDR_BITS-1:0] address,
+                                   input logic [ADDR_BITS-1:0] blocker, output longint latency,
+                                   output longint lead);
+    longint start;
+    longint blocked;
+    updater_read(address);
+    wait_updater_idle();
+    latency = upd_return_edge[int'(address)] - upd_sent_edge[int'(address)];
+    lead    = NEVER;
+    for (int early = 8; early >= -2 && lead == NEVER; early--) begin
+      start = cycle + 40;
+      for (int read = 0; read < 4; read++) begin
+        consumer_read(blocker, start + read);
+      end
+      while (cycle < start - early - 1) begin
+        @(posedge core_clk);
+      end
+      updater_read(address);
+      wait_updater_idle();
+      wait_consumer_idle();
+      blocked = upd_return_edge[int'(address)] - upd_sent_edge[int'(address)];
+      if (blocked != latency) begin
+        lead = start - upd_sent_edge[int'(address)];
+        if (blocked != latency + 4) begin
+          fail($sformatf("an updater read that met four consumer reads of its bank took %0d cycles, alone %0d",
+                         blocked, latency));
+        end
+      end
+    end
+    if (lead == NEVER) begin
+      fail("no updater read waited for four consumer reads of its bank");
+    end
+  endtask
+
+  // First offset from `from` at which a read of the level's bank delays the book
+  task automatic find_hit(input obr_book book, input int side, input int level, input longint lone,
+                          input longint from, input int span, output longint hit,
+                          output longint delay);
+    timed_read_t reads[$];
+    longint      header;
+    longint      took;
+    hit   = NEVER;
+    delay = 0;
+    for (longint offset = from; offset < from + span && hit == NEVER; offset++) begin
+      reads.delete();
+      reads.push_back(timed(offset, level_address(book.slot, side, level)));
+      replay_timed(book, reads, header, took);
+      if (took != lone) begin
+        hit   = offset;
+        delay = took - lone;
+      end
+    end
+    if (hit == NEVER) begin
+      fail($sformatf("no single consumer read made level %0d of side %0d of slot %0d lose its bank",
+                     level, side, book.slot));
+    end
+  endtask
+
+  // Words that the replay overwrites are first set to their complement
+  task automatic mark_words(input obr_book book, input int side, input int levels[$],
+                            output logic [ADDR_BITS-1:0] addresses[$],
+                            output logic [WORD_BITS-1:0] marks[$]);
+    addresses.delete();
+    marks.delete();
+    foreach (levels[index]) begin
+      addresses.push_back(level_address(book.slot, side, levels[index]));
+      marks.push_back(~book.word(side, levels[index]));
+      updater_write(addresses[index], marks[index]);
+    end
+    wait_updater_idle();
+    cycles(40);
+  endtask
+
+  function automatic void expect_word(longint sample, logic [WORD_BITS-1:0] expected, string what);
+    if (!sampled_words.exists(sample)) begin
+      fail($sformatf("%s: no consumer read sampled at %0d", what, sample));
+    end else if (sampled_words[sample] !== expected) begin
+      fail($sformatf("%s: consumer read sampled at %0d returned %016h, expected %016h", what,
+                     sample, sampled_words[sample], expected));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Contention buffer dispatch and bank priority, lane by lane
+  // ==========================================================================
+  // A consumer read of the bank that a lane writes in the same cycle makes the
+  // write lose, and a later read of the same word shows whether the buffered
+  // write has reached its bank. The offsets come from the final ask level,
+  // which is written one cycle after its predecessors while nothing stalls.
+  task automatic run_dispatch_order(obr_book solo);
+    obr_book              dummies[3];
+    obr_book              first_lane;
+    obr_book              prior;
+    obr_book              third_lane;
+    timed_read_t          reads[$];
+    timed_read_t          none[$];
+    int                   levels[$];
+    logic [ADDR_BITS-1:0] words[$];
+    logic [WORD_BITS-1:0] marks[$];
+    int                   errors_before;
+    int                   transfers;
+    longint               lone;
+    longint               final_hit;
+    longint               delay;
+    longint               header;
+    longint               took;
+    obr_book              pair[2];
+    longint               meeting;
+    timed_read_t          no_update;
+    timed_read_t          update;
+    longint               upd_latency;
+    longint               upd_lead;
+    longint               sent;
+
+    sample_record = 1'b1;
+    no_update     = timed(NEVER, '0);
+    foreach (dummies[index]) begin
+      dummies[index] = full_book(20 + index);
+    end
+
+    // lane 0
+    time_alone(solo, lone);
+    find_hit(solo, 1, DEPTH - 1, lone, lone - 12, 10, final_hit, delay);
+    $display("NOTE dispatch order: slot %0d alone takes %0d cycles, a read at header + %0d makes its final level lose (+%0d)",
+             solo.slot, lone, final_hit, delay);
+
+    // one loss mid-side
+    errors_before = board.errors;
+    levels = '{8, 12};
+    mark_words(solo, 1, levels, words, marks);
+    reads.delete();
+    reads.push_back(timed(final_hit - (DEPTH - 9), words[0]));
+    reads.push_back(timed(final_hit - (DEPTH - 13), words[0]));
+    reads.push_back(timed(final_hit - (DEPTH - 21), words[0]));
+    replay_timed(solo, reads, header, took);
+    expect_word(header + reads[1].offset, marks[0], "lost ask level 8, four cycles later");
+    expect_word(header + reads[2].offset, marks[0], "lost ask level 8, twelve cycles later");
+    if (took - lone != delay) begin
+      fail($sformatf("one lost write at ask level 8 delayed the book by %0d cycles, one at the final level by %0d",
+                     took - lone, delay));
+    end
+
+    // two losses, one dispatch
+    mark_words(solo, 1, levels, words, marks);
+    reads.delete();
+    reads.push_back(timed(final_hit - (DEPTH - 9), words[0]));
+    reads.push_back(timed(final_hit - (DEPTH - 13), words[1]));
+    replay_timed(solo, reads, header, took);
+    if (took - lone != delay) begin
+      fail($sformatf("two lost writes of one side delayed the book by %0d cycles, one by %0d",
+                     took - lone, delay));
+    end
+    report_case("a lost write stays buffered until its side's last level, two are dispatched together",
+                errors_before);
+
+    // Updater traffic on other books. In A0 lane writes go first at every
+    // bank, so the rebuild keeps its exact timing.
+    errors_before      = board.errors;
+    transfers          = upd_transfers;
+    upd_random_percent = 60;
+    upd_random_slots   = 32'hff00_0000;
+    for (int round = 0; round < 2; round++) begin
+      replay_timed(solo, none, header, took);
+      if (took != lone) begin
+        fail($sformatf("with updater traffic on other books slot %0d took %0d cycles, alone %0d",
+                       solo.slot, took, lone));
+      end
+    end
+    upd_random_percent = 0;
+    wait_updater_idle();
+    $display("NOTE dispatch order: %0d updater requests during two rebuilds", upd_transfers - transfers);
+    if (upd_transfers - transfers < 40) begin
+      fail("too few updater requests during the rebuilds");
+    end
+    report_case("updater requests never delay lane writes", errors_before);
+
+    // updater read timing on the idle engine, bank 2
+    time_updater_read(level_address(28, 0, 10), level_address(29, 1, 7), upd_latency, upd_lead);
+    $display("NOTE dispatch order: an updater read takes %0d cycles, and meets the consumer read sampled %0d edges after it is sent",
+             upd_latency, upd_lead);
+
+    // Lane 1, with lane 0 holding an open book. Four losses leave four
+    // entries free, so no dispatch starts. The fifth starts one in the next
+    // cycle, which writes every entry at once.
+    errors_before = board.errors;
+    open_book(dummies[0], 3);
+    first_lane = full_book(7);
+    time_alone(first_lane, lone);
+    find_hit(first_lane, 1, DEPTH - 1, lone, lone - 12, 10, final_hit, delay);
+    levels = '{2, 4, 6, 8, 12};
+    mark_words(first_lane, 1, levels, words, marks);
+    reads.delete();
+    foreach (levels[index]) begin
+      if (levels[index] == 12) begin
+        reads.push_back(timed(final_hit - (DEPTH - 11), words[0]));
+      end
+      reads.push_back(timed(final_hit - (DEPTH - 1 - levels[index]), words[index]));
+    end
+    reads.push_back(timed(final_hit - (DEPTH - 15), words[1]));
+    replay_timed(first_lane, reads, header, took);
+    expect_word(header + final_hit - (DEPTH - 11), marks[0], "lane 1, four lost writes buffered");
+    expect_word(header + final_hit - (DEPTH - 15), first_lane.word(1, 4),
+                "lane 1, fifth lost write dispatches all five in the next cycle");
+    report_case("lane 1: dispatch starts when fewer than four entries will be free", errors_before);
+
+    // Lane 3, with lanes 0 to 2 holding open books. Slot 10's last ask level
+    // leaves lane 2 idle with bank 4 at its queue head. A consumer read of
+    // bank 4 while no lane writes it takes nothing from the lanes, so the
+    // four buffered writes stay where they are.
+    errors_before = board.errors;
+    open_book(dummies[1], 3);
+    prior = full_book(10);
+    replay_timed(prior, none, header, took);
+    open_book(dummies[2], 3);
+    third_lane = full_book(8);
+    time_alone(third_lane, lone);
+    find_hit(third_lane, 1, DEPTH - 1, lone, lone - 12, 10, final_hit, delay);
+    levels = '{3, 5, 7, 9};
+    mark_words(third_lane, 1, levels, words, marks);
+    reads.delete();
+    foreach (levels[index]) begin
+      reads.push_back(timed(final_hit - (DEPTH - 1 - levels[index]), words[index]));
+    end
+    reads.push_back(timed(final_hit - (DEPTH - 12), words[0]));
+    reads.push_back(timed(final_hit - (DEPTH - 14), words[1]));
+    replay_timed(third_lane, reads, header, took);
+    expect_word(header + final_hit - (DEPTH - 12), marks[0], "lane 3, read of an idle lane's bank");
+    expect_word(header + final_hit - (DEPTH - 14), marks[1],
+                "lane 3, four lost writes buffered after a read of an idle lane's bank");
+    report_case("lane 3: a consumer read that no lane write meets starts no dispatch", errors_before);
+
+    // Lanes 2 and 3 walk the banks in step, slots 4 and 12 starting each side
+    // on bank 8, so that they meet on every level until a dispatch parts
+    // them. A lone book in lane 2 first makes lane 3 the earlier of the two,
+    // and the pair then loses in turn from lane 2: the fourth loss is lane
+    // 3's and leaves four entries free, the fifth starts the dispatch. The
+    // first meeting is timed by the winner's bid level 0, which is in its
+    // bank from the next cycle on.
+    errors_before = board.errors;
+    finish_book(dummies[2], 3);
+    pair[0] = full_book(4);
+    pair[1] = full_book(12);
+    levels  = '{0};
+    meeting = NEVER;
+    for (longint offset = lone - 2 * DEPTH - 24; offset < lone - DEPTH && meeting == NEVER;
+         offset++) begin
+      mark_words(pair[1], 0, levels, words, marks);
+      reads.delete();
+      reads.push_back(timed(offset, words[0]));
+      replay_pair(prior, pair, reads, no_update, header);
+      if (sampled_words[header + offset] === pair[1].word(0, 0)) begin
+        meeting = offset - 1;
+      end
+    end
+    if (meeting == NEVER) begin
+      fail("bid level 0 of slot 12 never reached its bank");
+    end
+    $display("NOTE dispatch order: lanes 2 and 3 first meet on bank 8 at the read sampled at header + %0d",
+             meeting);
+    mark_words(pair[0], 0, levels, words, marks);
+    reads.delete();
+    reads.push_back(timed(meeting + 5, words[0]));
+    replay_pair(prior, pair, reads, no_update, header);
+    expect_word(header + meeting + 5, marks[0],
+                "lanes 2 and 3 in step, first lost write in the cycle after the fifth loss");
+    report_case("lanes in step: four losses start no dispatch, the fifth does", errors_before);
+
+    // The consumer holds bank 2 while the pair meets, then holds bank 9, and
+    // with it lane 3's lost bid level 1, for the first four dispatch cycles.
+    // An updater read of bank 2 that waited behind the consumer is granted
+    // in the first dispatch cycle, since no entry wants its bank.
+    errors_before = board.errors;
+    reads.delete();
+    for (int read = 1; read <= 8; read++) begin
+      reads.push_back(timed(meeting + read, read <= 4 ? level_address(29, 1, 7)
+                                                      : level_address(12, 0, 1)));
+    end
+    update = timed(meeting + 2 - upd_lead, level_address(28, 0, 10));
+    replay_pair(prior, pair, reads, update, header);
+    sent = upd_sent_edge[int'(update.address)];
+    if (upd_return_edge[int'(update.address)] - sent
+        != upd_latency + header + meeting + 5 - (sent + upd_lead)) begin
+      fail($sformatf("updater read of bank 2 sent at header + %0d returned at header + %0d, expected header + %0d",
+                     sent - header, upd_return_edge[int'(update.address)] - header,
+                     meeting + 5 - upd_lead + upd_latency));
+    end
+    report_case("updater granted in a dispatch cycle at a bank that no entry wants", errors_before);
+
+    errors_before = board.errors;
+    finish_book(dummies[0], 3);
+    finish_book(dummies[1], 3);
+    sample_record = 1'b0;
+    wait_quiet("dispatch order", 8000);
+    sweep(32'hff70_15d0, "books of the dispatch order cases");
+    report_case("books of the dispatch order cases", errors_before);
   endtask
 
   // ==========================================================================
@@ -2428,6 +2865,7 @@ module obr_tb;
     cons_run            = 0;
     cons_longest_run    = 0;
     capture_on          = 1'b0;
+    sample_record       = 1'b0;
     reg_ack_time        = 0;
     reg_req_previous    = 1'b0;
     reg_ack_previous    = 1'b0;
