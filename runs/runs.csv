@@ -42,3 +42,5 @@ obr_engine-12,obr_engine,117954b (a) 7f0ecf5 (b) on views of sort_lane-12 and th
 level_bank-15,level_bank,2552fa1 (floorplan to tree) 0bdc555 (global route),global route stopped: 19 overflows first and 22 after repair,-59.5,-264.8,8.6,22,,5150.0,61.1,33337
 level_bank-16,level_bank,flow of c07386f with the route stage of 513effa on level_bank-14 run b's global route,final and GDS (detailed route capped at 10 passes; ECO=0),-137.7,-37506.0,-46.7,0,3046,5325.5,,34557
 obr_engine-13,obr_engine,2552fa1 (a a2) c4c0c44 (b) on views of sort_lane-13 and the early views of level_bank-15,a route stopped after pass 14 (712); a2 final with 12 passes (ECO=0); b placement -71.9 ps withdrawn,-101.0,-2848.7,-44.0,0,794,3987.1,,23203
+level_bank-17,level_bank,93747a5 (ECO stage) on level_bank-16's routed database,ECO stopped in the incremental global route; repair on extracted parasitics -55.5 ps and hold -8.0 ps,-55.5,-227.4,-8.0,,,,,
+obr_engine-14,obr_engine,67f842f on views of sort_lane-13 and level_bank-16,final and GDS (detailed route capped at 26 passes; ECO=0),-125.3,-711.0,2.5,0,1012,4004.8,13.9,23164
