@@ -97,3 +97,40 @@ name      = ["reg_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Crossings between reg_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["access_request", "access_done"]
+reason = "the register port's request and the core's acknowledge, each held until the other side answers, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_reset.u_core_reset_sync.stage1_q"]
+reason = "asynchronous core reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_register_port.u_reg_reset_sync.stage1_q"]
+reason = "asynchronous register-port reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["access_write", "access_addr", "access_wdata"]
+to     = ["u_registers.write_q", "u_registers.addr_q", "u_registers.wdata_q", "u_registers.wdata_reserved_q"]
+reason = "held by the register port while an access is open; the core captures them once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["access_rdata"]
+to     = ["reg_rdata"]
+reason = "held by the core until the request falls; the port captures it once the synchronized acknowledge is seen"
+
+# Scan inputs in functional mode
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_bank.scan_in", "u_lane*.scan_in"]
+reason = "scan inputs reach only the partitions' chain inputs, which scan_en deselects in functional mode"
