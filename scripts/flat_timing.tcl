@@ -280,9 +280,9 @@ set hold_tns   [total_negative_slack -min]
 set hold_viol  [sta::endpoint_violation_count min]
 
 if {$report eq "timing"} {
-  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap input_pins} -digits 1 > $out_dir/setup_paths.rpt
-  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap input_pins} -digits 1 > $out_dir/hold_paths.rpt
   if {$setup_wns < 0} {
     fail "setup WNS [format %.1f $setup_wns] ps at $setup_viol endpoints"
