@@ -67,3 +67,61 @@ are read. The cap left the database at its worst late pass.
 3.57% of the cell area and no row point farther than 14.5 um from one,
 utilization 13.9% of the whole core (the strips' share is held by
 ``check_floorplan``). The layout picture is ``runs/obr_engine-14.png``.
+
+5 Sign-off run
+==============
+
+``signoff run signoff/obr_engine.toml -D top_flow=build/top21 -j 6
+--record``, with the partition views of sort_lane-13 and level_bank-16 in
+``build/flow``, took 47 minutes and ended ``SIGNOFF FAIL``: 19 checks
+passed (among them equivalence, the bench on RTL and netlist, coverage,
+mutants at 86.7% and 95.0%, gate simulation, power and constraints), 10
+failed:
+
+.. code-block:: text
+
+   FAIL  routing      1,012 markers, 145 shorts, all at 254 to 266 um by 0 to 14 um
+   FAIL  lvs          60 shorts: snap_data[173] to snap_data[416] to snap_data[508], ...
+   FAIL  drc          the same spot, and rule/M6.W.2 349 and rule/M7.W.2 493 'Max. width : 640nm'
+   FAIL  slack        setup/func/SS: -0.12532 ns, u_stall.out_onehot_q[28] to rec_valid[1]; 40 of 11611 endpoints
+   FAIL  electrical   slew/func/SS: 234 pins over; port_buffers: 98 ports meet logic with no buffer
+   FAIL  clocks       slew/func/TT: 160.28 ps (at most 60), spare_12_3_SDFHx1_0/CLK; 4 of 5168 pins
+   FAIL  ir           drop/VDD: 2.6053 %, drop/VSS: 7.6841 % (at most 2.5) at u_bank (177.327, 108.0)
+   FAIL  structure    193 unread inputs not listed under [[allow]]: reg_wdata[10], ...
+   FAIL  crossings    94 crossings with no [[crossing]] entry
+   FAIL  levels       level_bank: build/signoff/level_bank-16/report.json says FAIL
+
+The configuration had listed no crossing. The register port's request and
+acknowledge synchronizers, its reset synchronizers, the held words that
+they qualify and the scan inputs are now listed (``1ec4e82``), and
+``--only crossings`` on the same netlist passes. The placement stage
+buffers input ports that meet logic from ``a7541ac`` on. The other misses
+stand in ``signoff/pending``.
+
+6 Project checks on the final netlists
+======================================
+
+``make scan-shift LEVEL=obr_engine`` shifts a pattern through all 52
+chains, through the final netlists of the top, the four lanes and the bank,
+and passes. ``make flat-timing`` on the same netlists and their SPEF:
+
+.. code-block:: text
+
+   mode   corner  setup WNS    setup TNS   viol   hold WNS     hold TNS   viol  result
+   func   slow       -137.7     -37544.0    895       33.7          0.0      0  FAIL
+   func   fast        171.0          0.0      0       -6.1         -6.1      1  FAIL
+   shift  slow        535.7          0.0      0       33.7          0.0      0  pass
+   shift  fast        709.0          0.0      0       -6.1         -6.1      1  FAIL
+
+The setup miss is the bank's own crossbar path (g_lane[0] skid queue to
+bank 4's data register), the hold miss the bank's consumer row register.
+The first table printed a reset input's path as the worst, because the
+report listed path groups by name; it now sorts them by slack
+(``8502350``).
+
+7 Not checked
+=============
+
+The ECO stage on the copy in ``build/top21e`` was stopped after 50 minutes
+before its router ran, so no patched top exists. The clock report was not
+run on these netlists.

@@ -9,18 +9,16 @@ written into a `level_bank` partition of 16 single-port SRAMs, which the
 updater and the consumer also read. The block is built in ASAP7 for 1.0 GHz
 at the slow corner as a top and two hardened partition masters.
 
-The block is not signed off. In this first full pass the lane master is
-routed, repaired by the scripted ECO stage, streamed and signed off
+The block is not signed off. In this first full pass every level has a
+routed database, a GDS and a full `signoff` run. The lane master signs off
 (`SIGNOFF PASS`, sort_lane-10, rebuilt on the current route stage as
-sort_lane-13). Without its M5 region adjustments the bank's global route
-clears and repair on global-route parasitics runs through
-(level_bank-14), but its detailed route converges slowly on wiring
-crowded in the centre spine and the north band. Its first routed database
-and GDS come from a detailed route capped at ten passes, with 3,046 router
-violations left (level_bank-16). With the decoder's logic kept in the south strip, the top's
-repaired global route meets setup and hold on early bank views
-(obr_engine-12). The bank's GDS and the bank's and top's sign-off runs
-are still open.
+sort_lane-13). The bank's first routed database comes from a detailed route
+capped at ten passes, with 3,046 router violations left in the centre spine
+and the north band (level_bank-16), and its sign-off run fails on them, on
+setup and hold, and on IR drop. The top's first GDS, on the lane's and the
+bank's routed views, keeps 1,012 router violations at one spot in its south
+strip (obr_engine-14), and its sign-off run fails on them, on setup, IR drop,
+port buffers and unread inputs. Each miss stands in `signoff/pending`.
 
 <img src="runs/sort_lane-10.png" width="360" alt="sort_lane routed: register file on the west edge, logic and straps over the core">
 
@@ -35,7 +33,7 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 |---|---|---|---|---|
 | Rebuild rate, workload run | at least 3.0 levels per cycle | 3.127 | sort_lane-10 (bench of the sign-off run); `scripts/rebuild_rate` gives the same | `172f9b1` RTL |
 | Bench runs, coverage | every run passes; 90% of lines and branches | lane 15 of 15 items, top 16 of 16; 100% and 100% | sort_lane-10; CI test command at `72fc7ba` | `172f9b1` RTL |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | lane draw 96.7% and 100% (sort_lane-10); top draw 86.7% and 95.0% (CI test command at `72fc7ba`, 531 s); every survivor argued equivalent (Open items) | sort_lane-10; `signoff run --only lock,design,bench,coverage,mutants` | `172f9b1` RTL, bench `72fc7ba` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | lane draw 96.7% and 100% (sort_lane-10); top draw 86.7% and 95.0% (obr_engine-14 sign-off run); bank draw 93.3% and 95.0% after the directed arbitration cases (65.0% in control before, level_bank-16); every remaining survivor argued equivalent (Open items) | sort_lane-10, level_bank-16, obr_engine-14; `signoff run --only lock,design,bench,coverage,mutants` on the bank | `172f9b1` RTL, bench `08318f7` |
 | `sort_lane` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; rebuilt on the current route stage with the same verdict (sort_lane-13, figures in `runs/signoff.csv`) | sort_lane-10, sort_lane-13 | flow `fa7f5f7`, `1cba4e5` |
 | `sort_lane` setup and hold, func and shift, SS, TT and FF | 0 ps or more | setup +49.1 ps, hold +15.0 ps, 36 of 36 slack items | sort_lane-13 | `1cba4e5` |
 | `sort_lane` DRC, LVS, routing, electrical | clean | pass, 0 router violations; the ECO repaired 151 slew misses with 44 cells | sort_lane-10 | |
@@ -51,14 +49,20 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `obr_engine` global route | no overflow | 0 overflows; after repair setup +10.6 ps, hold +14.8 ps, 23,182 cells, 0 overflows (obr_engine-11: -40.7 ps) | obr_engine-12 run b | `7f0ecf5` |
 | `obr_engine` on level_bank-15's early views | 0 violations; 0 ps | placement +38.9 ps; global route +10.0 / +13.1 ps, 0 overflows; detailed route 712 violations after pass 14, nearly all at x 240 to 280 um in the south strip (86 to 91% fill); capped at 12 passes, extracted func setup -101.0 ps, hold -44.0 ps with 794 left; a 70% fill cap on the moved cells read -71.9 ps at placement and was withdrawn | obr_engine-13 | `2552fa1` |
 | `obr_engine` detailed route and final database | 0 violations; 0 ps | with the decoder's logic moved south: 7 router violations from the 32nd pass to the 43rd, stopped, no routed database (obr_engine-12 run b, `7f0ecf5`); before the move: 0 router violations, extracted func setup -161.3 ps, hold +5.3 ps, and the ECO left 3,065 router violations (obr_engine-11 run c, `a83ed50`) | obr_engine-12, obr_engine-11 | |
-| SLVT share | at most 28% of cells | lane 7.5% routed, bank 7.2% after repair at global route, top 4.5% after repair at global route (4.9% routed in obr_engine-11) | `make layout-figures` on sort_lane-10 and obr_engine-11; stage reports of level_bank-14 and obr_engine-12 | |
-| Spares | at least 2% of area, every point within 30 um | lane 2.97% / 30.0 um routed; top 3.66% / 15.0 um routed (obr_engine-11); bank 2.63% / 22.0 um placed (level_bank-05) | `make layout-figures` on sort_lane-10 and obr_engine-11 | |
-| Utilization | 56% at the start | lane 60.7% routed (`make layout-figures`); bank 55.9% planned, 60.4% placed | sort_lane-10, level_bank-13 | |
+| SLVT share | at most 28% of cells | lane 7.5%, bank 7.2%, top 4.5%, all routed | `make layout-figures` on sort_lane-10, level_bank-16 and obr_engine-14 | |
+| Spares | at least 2% of area, every point within 30 um | lane 2.97% / 30.0 um; bank 2.64% / 22.7 um; top 3.57% / 14.5 um, all routed | `make layout-figures` on sort_lane-10, level_bank-16 and obr_engine-14 | |
+| Utilization | 56% at the start | lane 60.7% routed (`make layout-figures`); bank 55.9% planned, 60.4% placed, 68.7% routed (level_bank-16) | sort_lane-10, level_bank-13 | |
 | Scan chains | at most 600 flops and one clock a chain | lane 8 x 407-417, bank 10 x 554-570, top 9 x 540-586 (7 with north-edge ports) and 1 x 55 on `reg_clk` | stitch reports of sort_lane-10, level_bank-07, obr_engine-08 | |
-| Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (`make scan-shift`, sort_lane-10); bank 10 of 10 on its clock-tree netlist; top 52 of 52 on netlists stitched from earlier placed databases | sort_lane-08, level_bank-06; `scripts/scan_shift.py` | |
-| Total placed cells | about 125,000 | 4 x 20,506 + 34,557 + 23,182 = 139,763 (lane routed, bank and top after repair at global route) | sort_lane-13, level_bank-14 run b, obr_engine-12 run b | |
-| Setup and hold, `level_bank` and `obr_engine` sign-off | clean | not run | | |
-| Static IR drop at the top | 2.5% a rail | not run; feed points under the bump pads are in `signoff/obr_engine.power.toml` (`make bump-sources`) | | |
+| Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (sort_lane-10); bank 10 of 10 on its final netlist (level_bank-16); top 52 of 52 through every level's final netlist (obr_engine-14) | `make scan-shift` | |
+| Total placed cells | about 125,000 | 4 x 20,506 + 34,557 + 23,164 = 139,745 (every level routed) | sort_lane-13, level_bank-16, obr_engine-14 | |
+| `level_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; failed: lvs (170 shorts), routing (3,049 markers), drc (136 markers on 51 of 252 windows), electrical (1,386 slew misses, 3 ports without a buffer), slack, ir, mutants (control 65%, since mended by the bench) | level_bank-16 | flow of `c07386f`, route stage `513effa` |
+| `level_bank` setup and hold, sign-off | 0 ps or more | func setup -137.7 ps at SS (882 endpoints), hold -47.2 ps at FF (`cons_req_addr[7]`); shift setup +7,128 ps, hold -47.2 ps; the ECO stage's repair reached -55.5 / -8.0 ps but its incremental global route did not end (level_bank-17) | level_bank-16 | |
+| `level_bank` static IR drop | at most 0.5% a rail | 1.03% VDD, 0.80% VSS, at the clock tree's buffers in the centre spine | level_bank-16 | |
+| `obr_engine` sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed; failed: routing (1,012 router violations, 145 shorts), lvs (60 shorts), drc (south-strip spot; 349 M6 and 493 M7 grid shapes over 640 nm), slack, electrical (234 slew misses, 98 ports without a buffer), clocks (4 spare flops at 160 ps clock slew), ir, structure (193 unread inputs), crossings (94 unlisted, listed since in `1ec4e82`), levels | obr_engine-14 | `67f842f` |
+| `obr_engine` setup and hold, sign-off | 0 ps or more | func setup -125.3 ps at SS (40 endpoints), hold +2.5 ps; shift setup +534.4 ps, hold +8.2 ps | obr_engine-14 | `67f842f` |
+| `obr_engine` detailed route on routed partition views | 0 violations | 127 violations after pass 16, 228 after pass 24, 1,012 after pass 26 (capped), all at 240 to 280 um by 0 to 20 um in the south strip | obr_engine-14 | `67f842f` |
+| Static IR drop at the top | 2.5% a rail | 2.61% VDD, 7.68% VSS, peaking over the bank at (177.3, 108.0) um, with the feed points of `signoff/obr_engine.power.toml` | obr_engine-14 | |
+| Flat timing, every level's final netlist and SPEF | 0 ps or more | func slow setup -137.7 ps (895 endpoints, inside the bank), func and shift fast hold -6.1 ps (1 endpoint, the bank's consumer row); shift slow +535.7 / +33.7 ps (`make flat-timing`) | obr_engine-14 with level_bank-16 and sort_lane-13 | |
 
 `DEPTH` was set to 32 from the first synthesis of every level
 (`runs/depth.rst`). The protocol model of the bank's ordering runs in 16
@@ -95,24 +99,27 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
   the overflow onto M5 across the block at mid height (run d2). The next
   step is to relieve the centre spine's wiring, then GDS, views (one
   corner a session) and sign-off.
-- `level_bank` and `obr_engine` have final databases only from capped
-  detailed routes (level_bank-16, 3,046 violations; obr_engine-13, 794),
-  and `signoff run` has not yet been run on either. The spread read
-  returns of level_bank-15 did not clear global route: the spines'
-  vertical demand peaks at the middle memory gap, where the lanes' write
-  buses enter and the crossbar fans out to every slice. The top's
-  remaining router spot is the south strip under the east lanes, where the
-  moved decoder cells fill the strip to about 90%. The ECO stage now
-  routes afresh the nets at leftover router violations (`895c209`), tried
-  so far only as a dry test of its net selection.
-- `obr_engine`: with the decoder's logic and the busy registers kept in the
-  south strip, the top's repaired global route meets setup and hold on the
-  bank's early views (obr_engine-12). Its detailed route held 7 violations
-  from its 28th pass on, at a spot in the south strip (x 260 to 272 um, y 5
-  to 8 um) among the moved cells. GDS and sign-off wait for the bank's GDS
-  and final views; the top's timing views of the bank must be rewritten
-  from the routed bank. IR against the bump feed points follows. The top's
-  grid still differs from the specification's strap plan (obr_engine-01).
+- `level_bank` and `obr_engine` have routed databases, GDS and sign-off
+  runs only from capped detailed routes (level_bank-16, 3,046 violations;
+  obr_engine-14, 1,012). The bank's spread read returns (level_bank-15) did
+  not clear global route: the spines' vertical demand peaks at the middle
+  memory gap, where the lanes' write buses enter and the crossbar fans out
+  to every slice. The bank's next floorplan must relieve that gap and keep
+  M5 room in the centre spine, where its IR drop also peaks (1.03%).
+- The top's router spot is its own: on the bank's earlier pins
+  (obr_engine-14) as on the spread ones (obr_engine-13), the violations lie
+  at 240 to 280 um in the south strip under the east lanes, where the
+  decoder cells moved south fill the rows to about 90%. The top's IR drop
+  peaks over the bank (VSS 7.68%), its grid draws M6 and M7 shapes wider
+  than the 640 nm rule, and 193 unread inputs still need their reasons
+  against the register map. The top's grid still differs from the
+  specification's strap plan (obr_engine-01).
+- The ECO stage repairs timing on the routed bank (-137.7 to -55.5 ps) and
+  clears the routed nets around leftover violations, but its incremental
+  global route ran for three hours on the bank without ending
+  (level_bank-17), and the top's copy had not finished the stage after 50
+  minutes (obr_engine-14), so the stage has not yet patched a routed
+  database with violations.
 - The ECO stage on the routed top stopped twice on pins without an access
   point (DRT-1231) and then routed every signal net afresh, leaving 3,065
   router violations and a worse setup (obr_engine-11); the router also
@@ -120,8 +127,9 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
   respin.
 - The partitions' insertion delays (lane 210 ps mean by sign-off in
   sort_lane-10, bank about 280 ps) exceed the specification's 150 ps.
-- Flat timing (`make flat-timing`) and the clock report have run only on
-  placed stand-in netlists, since only the lane has a final netlist.
+- Flat timing on every level's final netlist (obr_engine-14) misses setup
+  inside the bank and hold by 6.1 ps at the bank's consumer row; the clock
+  report has not been run on the final netlists.
 - Mutant survivors at `72fc7ba` (`signoff run --only
   lock,design,bench,coverage,mutants`, 26 of 30 and 19 of 20 in the top's
   draw): each is argued equivalent under legal stimulus, none proved by the
@@ -133,8 +141,18 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
   move a 6-bit level across 32, and bit 2 of the contention buffer's
   three-entry count is always zero. A lane buffer's read enable held high
   only adds reads whose words are overwritten before any launch uses them.
+- Bank draw survivors after the directed arbitration cases (`08318f7`),
+  argued equivalent, none proved: the updater-first term of the arbiter is
+  tied low in revision A0 and only the A1 change opens it; a bank's chip
+  enable held high adds reads of an idle bank that no port samples; and
+  bit 4 of the contention buffer's free mask matters only with five entries
+  buffered at the start of a lane cycle, which the dispatch rule excludes.
 - In revision A0 the updater has the lowest bank priority and one request in
   arbitration at a time, so its throughput is low under full rebuild load.
+- The specification gives the k-th losing lane the k-th free entry of the
+  contention buffer, while the RTL gives lane k the k-th free entry whether
+  or not the lower lanes lose. The two cannot be told apart at the ports,
+  and the wording should follow the RTL.
 - The protocol model never fills a skid queue's fifth entry at its size,
   so it does not show that five entries and a reserve of four are needed.
 
