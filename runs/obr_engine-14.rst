@@ -80,7 +80,7 @@ failed:
 
 .. code-block:: text
 
-   FAIL  routing      1,012 markers, 145 shorts, all at 254 to 266 um by 0 to 14 um
+   FAIL  routing      1,012 markers, 145 shorts, all in the south strip at 240 to 280 um by 0 to 20 um
    FAIL  lvs          60 shorts: snap_data[173] to snap_data[416] to snap_data[508], ...
    FAIL  drc          the same spot, and rule/M6.W.2 349 and rule/M7.W.2 493 'Max. width : 640nm'
    FAIL  slack        setup/func/SS: -0.12532 ns, u_stall.out_onehot_q[28] to rec_valid[1]; 40 of 11611 endpoints
