@@ -26,7 +26,15 @@ set core_margin        1.08
 # spine into this band, and at 10 um its horizontal tracks ran one or two
 # short there (level_bank-12), so it is 16 um.
 set north_band         16.0
-set spine_shares       {0.25 0.5 0.25}
+# The centre spine serves the pins of eight memories and the crossbar, and
+# the outer spines four memories each. With the read returns spread along
+# the north edge and shares of 0.25, 0.5 and 0.25, the first global route
+# left 19 vertical overflows in the centre spine at the middle memory gap
+# (level_bank-15), and the detailed router's leftovers stood there too
+# (level_bank-19). At 0.22, 0.56 and 0.22 the centre spine is 18.1 um
+# wide, against 16.2, and the first global route clears in 11 passes
+# (level_bank-20).
+set spine_shares       {0.22 0.56 0.22}
 set supply_pin_layer   M6
 set pdn_script         flow/pdn_partition.tcl
 
