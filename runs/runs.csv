@@ -48,3 +48,6 @@ level_bank-18,level_bank,eco.tcl of 7992617 with trial changes (uncommitted) on 
 obr_engine-16,obr_engine,trial pins and placement changes (uncommitted) over the flow of 6ffc9d1 on views of sort_lane-13 and level_bank-16,a: global route 53860 overflows (snap pins under the bank); b: incremental placement skipped; c: placement -19.3 ps with moved cells padded; all withdrawn,-19.3,,-7.2,53860,,3422.1,11.9,19656
 level_bank-19,level_bank,route stage of 7992617 on level_bank-15 global route (22 overflows),final and GDS (detailed route capped at 8 passes; ECO=0); sign-off FAIL with 20 passed,-328.1,-93599.0,-22.9,22,1265,5402.4,,35177
 obr_engine-15,obr_engine,6ffc9d1 on views of sort_lane-13 and level_bank-16,final and GDS (detailed route capped at 16 passes; ECO=0); sign-off FAIL,-64.6,-948.2,-7.1,0,553,4028.0,,23532
+sort_lane-14,sort_lane,d8fc6ad (lane inputs unchanged at 29028ac) in an empty build folder,final and GDS with ECO; SIGNOFF PASS with 28 passed,45.8,0.0,14.9,0,0,2869.4,60.7,20503
+obr_engine-17,obr_engine,trial changes (uncommitted) over 29028ac on the tree-stage views of sort_lane-14 and level_bank-20,a: decoder held under the bank span 113980 estimated overflows; b: with a taller south strip 59406; b2: taller strip alone -77.9 ps; all withdrawn,-43.1,-183.1,-7.3,113980,,3426.9,11.9,19642
+level_bank-20,level_bank,29028ac (centre spine 0.56),final and GDS (detailed route 0 violations after 15 passes; ECO=0); sign-off FAIL: routing drc lvs ir clocks pass; open slack electrical record,-125.3,-29217.8,-5.8,0,0,5274.8,68.1,34527

@@ -11,14 +11,18 @@ at the slow corner as a top and two hardened partition masters.
 
 The block is not signed off. In this first full pass every level has a
 routed database, a GDS and a full `signoff` run. The lane master signs off
-(`SIGNOFF PASS`, sort_lane-10, rebuilt on the current route stage as
-sort_lane-13). The bank's first routed database comes from a detailed route
-capped at ten passes, with 3,046 router violations left in the centre spine
-and the north band (level_bank-16), and its sign-off run fails on them, on
-setup and hold, and on IR drop. The top's first GDS, on the lane's and the
-bank's routed views, keeps 1,012 router violations at one spot in its south
-strip (obr_engine-14), and its sign-off run fails on them, on setup, IR drop,
-port buffers and unread inputs. Each miss stands in `signoff/pending`.
+(`SIGNOFF PASS`, sort_lane-10, rebuilt from synthesis in an empty build
+folder as sort_lane-14 with the same verdict). The bank's centre spine was
+widened (level_bank-20), so that its global route with the read returns
+spread along the north edge clears; its detailed router then ended with no violation, and its sign-off run
+(level_bank-20) passes routing, DRC, LVS, IR drop and clocks, and fails
+on setup (-125.3 ps at the crossbar), one scan input's hold (-5.8 ps) and
+slew, with the ECO stage not yet run. The top's GDS
+(obr_engine-15, on the bank's earlier views) keeps 553 router violations at
+one spot in the south-east corner of its south strip, and its sign-off run
+fails on them, on setup, IR drop and clock slew; two more trials against
+that spot were withdrawn (obr_engine-17). Each miss stands in
+`signoff/pending`.
 
 <img src="runs/sort_lane-10.png" width="360" alt="sort_lane routed: register file on the west edge, logic and straps over the core">
 
@@ -35,6 +39,7 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | Bench runs, coverage | every run passes; 90% of lines and branches | lane 15 of 15 items, top 16 of 16; 100% and 100% | sort_lane-10; CI test command at `72fc7ba` | `172f9b1` RTL |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | lane draw 96.7% and 100% (sort_lane-10); top draw 86.7% and 95.0% (obr_engine-14 sign-off run); bank draw 93.3% and 95.0% after the directed arbitration cases (65.0% in control before, level_bank-16); every remaining survivor argued equivalent (Open items) | sort_lane-10, level_bank-16, obr_engine-14; `signoff run --only lock,design,bench,coverage,mutants` on the bank | `172f9b1` RTL, bench `08318f7` |
 | `sort_lane` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; rebuilt on the current route stage with the same verdict (sort_lane-13, figures in `runs/signoff.csv`) | sort_lane-10, sort_lane-13 | flow `fa7f5f7`, `1cba4e5` |
+| `sort_lane` rebuilt from synthesis in an empty build folder | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; setup +45.8 ps, hold +14.9 ps, IR 0.321% / 0.345%, 0 router violations, 20,503 cells; scan shift 8 of 8 chains | sort_lane-14 | flow `d8fc6ad` |
 | `sort_lane` setup and hold, func and shift, SS, TT and FF | 0 ps or more | setup +49.1 ps, hold +15.0 ps, 36 of 36 slack items | sort_lane-13 | `1cba4e5` |
 | `sort_lane` DRC, LVS, routing, electrical | clean | pass, 0 router violations; the ECO repaired 151 slew misses with 44 cells | sort_lane-10 | |
 | `sort_lane` static IR drop | at most 0.5% a rail | 0.321% VDD, 0.345% VSS | sort_lane-10 | `563d0c7` grid |
@@ -64,6 +69,11 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | Static IR drop at the top | 2.5% a rail | 2.61% VDD, 7.68% VSS, peaking over the bank at (177.3, 108.0) um, with the feed points of `signoff/obr_engine.power.toml` | obr_engine-14 | |
 | `obr_engine` on the new grid and column trees | 0 violations; 0 ps | 553 router violations at the south-east spot after 16 passes; func setup -64.6 ps, hold -7.1 ps; sign-off: no grid width marker, LVS 29 shorts, IR 2.82% VDD / 6.25% VSS, clock slew 171.8 ps at 41 pins, structure and crossings pass | obr_engine-15 | `6ffc9d1` |
 | `level_bank` with spread read returns, routed | 0 violations; 0 ps | 1,265 router violations after 8 passes (5,255 for level_bank-16), all in the centre spine at the memory gaps; sign-off: LVS 114 shorts, DRC 62 markers, IR 0.67% / 0.69%, setup -328.1 ps | level_bank-19 | route stage of `7992617` |
+| `level_bank` wider centre spine (0.56 of the spine width, was 0.5) | no overflow | first global route 0 overflows after 11 extra passes (19 after 30 with the narrower spine, level_bank-15); after repair 0 overflows, setup -61.5 ps, hold -1.3 ps, 34,527 cells | level_bank-20 | `29028ac` |
+| `level_bank` detailed route on the clean global route | 0 violations | 0 violations after 15 passes (32,134 after pass 0, 1,470 after pass 4, 12 after pass 13), 2 h 45 min on 7 threads; level_bank-19 had 1,265 left after 8 passes | level_bank-20 | `29028ac` |
+| `level_bank` final database, sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, DRC, LVS, IR drop (0.326% VDD, 0.344% VSS) and clocks pass; open: setup -125.3 ps at SS (768 endpoints, lanes' skid queues to the slices' data registers), hold -5.8 ps at SS at scan_in[9], 1,425 slew misses at SS, record; ECO stage not run; final report shift +7,230 / +7.9 ps; scan shift 10 of 10 chains; SLVT 6.2%, spares 2.66% / 22.4 um, utilization 68.1% | level_bank-20 | `29028ac` (ECO=0) |
+| `obr_engine` decoder held under the bank, taller south strip | 0 overflows; 0 ps | placement estimates of 113,980 and 59,406 overflows, and -77.9 ps with the taller strip alone, against 0 and -20.9 ps unchanged; withdrawn | obr_engine-17 | trials over `29028ac` |
+| `obr_engine` on the bank's tree-stage views of level_bank-20 | 0 violations; 0 ps | tree -6.0 / +4.2 ps; global route +10.5 / +15.0 ps, 0 overflows, 23,474 cells; detailed route 927 violations after pass 9 of a 16-pass cap (15,427 after pass 0), not finished when recorded | obr_engine-18 | `29028ac` |
 | Flat timing, every level's final netlist and SPEF | 0 ps or more | func slow setup -137.7 ps (895 endpoints, inside the bank), func and shift fast hold -6.1 ps (1 endpoint, the bank's consumer row); shift slow +535.7 / +33.7 ps (`make flat-timing`) | obr_engine-14 with level_bank-16 and sort_lane-13 | |
 
 `DEPTH` was set to 32 from the first synthesis of every level
@@ -88,34 +98,30 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
 
 ## Open items
 
-- `level_bank`: without the M5 region adjustments the global route clears
-  and repair on its parasitics runs through, but no repair follows the final
-  reroute, which reads the bank at -89.9 ps of setup and -39.1 ps of hold
-  (level_bank-14 run b). The crossbar's paths from the lanes' skid queues to
-  the slices' data registers carry weak drivers on long select nets there.
-  The detailed router's violations lie in the centre spine between 60 and
-  145 um of height and in the north band over the inner columns, where the
-  wires, not the cells, are crowded; the outer spines, whose rows are the
-  fullest, hold almost none. A narrower centre spine overflowed the global
-  route (run c), and keeping more of M2 to M4 from the global router moved
-  the overflow onto M5 across the block at mid height (run d2). The next
-  step is to relieve the centre spine's wiring, then GDS, views (one
-  corner a session) and sign-off.
-- `level_bank` and `obr_engine` have routed databases, GDS and sign-off
-  runs only from capped detailed routes (level_bank-16, 3,046 violations;
-  obr_engine-14, 1,012). The bank's spread read returns (level_bank-15) did
-  not clear global route: the spines' vertical demand peaks at the middle
-  memory gap, where the lanes' write buses enter and the crossbar fans out
-  to every slice. The bank's next floorplan must relieve that gap and keep
-  M5 room in the centre spine, where its IR drop also peaks (1.03%).
+- `level_bank`: with the centre spine widened to 0.56 of the spine width
+  and the read returns spread along the north edge, the bank routes clean
+  and passes routing, DRC, LVS, IR drop and clocks (level_bank-20). Open
+  are the crossbar's setup from the lanes' skid queues to the slices' data
+  registers (-61.5 ps at global route, -125.3 ps extracted, 768
+  endpoints), 1,425 slew misses at SS, one scan input's hold (-5.8 ps at
+  `scan_in[9]`, which has no port buffer), and the record check, which
+  compares against level_bank-16 until a run signs off. The ECO stage,
+  which repairs these on the routed database, has not run on this route.
+- `obr_engine` has a GDS and a sign-off run only on the bank's earlier
+  routed views (obr_engine-15, 553 router violations). On level_bank-20's
+  tree-stage views it routed globally without overflow (obr_engine-18);
+  its detailed route, GDS and sign-off run on the bank's routed views are
+  the next step.
 - The top's router spot is its own: on the bank's earlier pins
-  (obr_engine-14) as on the spread ones (obr_engine-13), the violations lie
-  at 240 to 280 um in the south strip under the east lanes, where the
-  decoder cells moved south fill the rows to about 90%. The top's IR drop
-  peaks over the bank (VSS 7.68%), its grid draws M6 and M7 shapes wider
-  than the 640 nm rule, and 193 unread inputs still need their reasons
-  against the register map. The top's grid still differs from the
-  specification's strap plan (obr_engine-01).
+  (obr_engine-14, -15) as on the spread ones (obr_engine-13), the
+  violations lie at 240 to 280 um in the south strip and the pocket under
+  lane 2, where the decoder cells moved south fill the rows to 77 to 87%.
+  Holding those cells under the bank's span, or a taller south strip,
+  did not help at placement (obr_engine-17). The top's IR drop (obr_engine-15:
+  VDD 2.82%, VSS 6.25%) peaks at the column 3 trunk buffer in the east
+  channel, which holds one M5 pair of the grid in its 5.9 um of rows. The
+  top's grid still differs from the specification's strap plan
+  (obr_engine-01).
 - The ECO stage repairs timing on the routed bank (-137.7 to -55.5 ps) and
   clears the routed nets around leftover violations, but its incremental
   global route ran for three hours on the bank without ending
