@@ -134,3 +134,19 @@ stage was not run, since on level_bank-16 and -18 its incremental global
 route and its router did not finish. scan_in[9] needs a port buffer. The
 record check compares against level_bank-16, which stays the recorded run
 until a run signs off.
+
+7 Sign-off run with the pending rows brought up to date
+=======================================================
+
+``signoff run signoff/level_bank.toml -D flow=build/b1 --out
+build/signoff/level_bank-20b -j 8`` (15 minutes), with only the slack,
+electrical and record rows left for the bank in ``signoff/pending``:
+
+LVS, DRC, routing, IR drop and clocks now pass with the rest:
+
+.. code-block:: text
+
+   SIGNOFF OPEN level_bank (not signed off): 25 passed; open: slack, electrical, record;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The bank is therefore held back only by the three open rows of section 6.
