@@ -31,10 +31,13 @@ routed views):
 
 .. code-block:: text
 
-   pass            0       1      2      3      4      5      6      7      8      9
-   obr_engine-18   15,427  6,276  5,285  2,331  2,081  1,883  1,523  1,379  1,278  927
+   pass            0       1      2      3      4      5      6      7      8      9    10   11   12   13
+   obr_engine-18   15,427  6,276  5,285  2,331  2,081  1,883  1,523  1,379  1,278  927  659  490  285  251
    obr_engine-15   15,717  6,225  (pass 3: 2,654; pass 7: 1,695; pass 15: 553)
 
-The route had not finished its 16 passes when this record was written, so
-the run has no routed database, GDS or sign-off run yet.
+After pass 13 the count stood at 251, against 553 for obr_engine-15 after
+pass 15. The route had not finished its 16 passes when the session had to
+end, so the run has no routed database, GDS or sign-off run. Where the 251
+lay was not read (the router writes its report every fourth pass, and the
+one after pass 12 was not opened).
 

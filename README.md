@@ -73,7 +73,7 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `level_bank` detailed route on the clean global route | 0 violations | 0 violations after 15 passes (32,134 after pass 0, 1,470 after pass 4, 12 after pass 13), 2 h 45 min on 7 threads; level_bank-19 had 1,265 left after 8 passes | level_bank-20 | `29028ac` |
 | `level_bank` final database, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, routing, DRC, LVS, IR drop (0.326% VDD, 0.344% VSS) and clocks among them (run b, with the pending rows brought up to date); open: setup -125.3 ps at SS (768 endpoints, lanes' skid queues to the slices' data registers), hold -5.8 ps at SS at scan_in[9], 1,425 slew misses at SS, record; ECO stage not run; final report shift +7,230 / +7.9 ps; scan shift 10 of 10 chains; SLVT 6.2%, spares 2.66% / 22.4 um, utilization 68.1% | level_bank-20 | `29028ac` (ECO=0) |
 | `obr_engine` decoder held under the bank, taller south strip | 0 overflows; 0 ps | placement estimates of 113,980 and 59,406 overflows, and -77.9 ps with the taller strip alone, against 0 and -20.9 ps unchanged; withdrawn | obr_engine-17 | trials over `29028ac` |
-| `obr_engine` on the bank's tree-stage views of level_bank-20 | 0 violations; 0 ps | tree -6.0 / +4.2 ps; global route +10.5 / +15.0 ps, 0 overflows, 23,474 cells; detailed route 927 violations after pass 9 of a 16-pass cap (15,427 after pass 0), not finished when recorded | obr_engine-18 | `29028ac` |
+| `obr_engine` on the bank's tree-stage views of level_bank-20 | 0 violations; 0 ps | tree -6.0 / +4.2 ps; global route +10.5 / +15.0 ps, 0 overflows, 23,474 cells; detailed route 251 violations after pass 13 of a 16-pass cap (15,427 after pass 0; obr_engine-15 had 553 after pass 15), stopped unfinished at the end of the session | obr_engine-18 | `29028ac` |
 | Flat timing, every level's final netlist and SPEF | 0 ps or more | func slow setup -137.7 ps (895 endpoints, inside the bank), func and shift fast hold -6.1 ps (1 endpoint, the bank's consumer row); shift slow +535.7 / +33.7 ps (`make flat-timing`) | obr_engine-14 with level_bank-16 and sort_lane-13 | |
 
 `DEPTH` was set to 32 from the first synthesis of every level
