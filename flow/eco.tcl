@@ -128,6 +128,32 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [footprint $inst]
 }
 
+# Sign-off asks for a buffer between every port and the logic behind it, and
+# a scan flop's SI pin counts as logic. A scan input that meets a flop
+# directly, as scan_in[9] did in level_bank-20, where hold repair had put a
+# buffer on every other chain's input, gets one here; stitching gives each
+# chain a port buffer of its own in later builds.
+set scan_ports_buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![string match {scan_in*} [$bterm getName]]} {
+    continue
+  }
+  set meets_flop 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set meets_flop 1
+    }
+  }
+  if {$meets_flop} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+      -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name scan_in_eco_buffer_$scan_ports_buffered -net_name scan_in_eco_net_$scan_ports_buffered
+    incr scan_ports_buffered
+  }
+}
+lappend summary scan_ports_buffered $scan_ports_buffered
+
 # A large net that the extracted wires put over its slew limit is split
 # first, since the route stage judged it on estimates. Buffer removal is
 # barred, so that the patch only adds and resizes cells.
