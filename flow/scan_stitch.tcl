@@ -357,9 +357,18 @@ proc stitch_scan_chains {report_file} {
   # Rewiring
   # The tie that held a scan output low goes once it drives nothing. The
   # last QN net also drives logic, so each scan output takes a buffer.
+  # Sign-off counts a flop's SI pin as logic, so each scan input takes a
+  # buffer at its port too (scan_in[9] met a flop directly in level_bank-20).
   set port_buffer [[ord::get_db] findMaster $buffer_cell]
   foreach {bit chain} $assignment {
-    set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    set port [$block findBTerm "scan_in\[$bit\]"]
+    set buffer [odb::dbInst_create $block $port_buffer scan_in_buffer_$bit]
+    set net [odb::dbNet_create $block scan_in_net_$bit]
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm Y] connect $net
+    set box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
     foreach inst [lindex $chain 2] {
       [$inst findITerm SI] disconnect
       [$inst findITerm SI] connect $net
@@ -392,6 +401,11 @@ proc stitch_scan_chains {report_file} {
   foreach bit [lsort -integer [dict keys $stitched]] {
     lassign [dict get $stitched $bit] along clock order
     set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    set buffer [$block findInst scan_in_buffer_$bit]
+    if {$buffer eq "NULL" || [[$buffer findITerm A] getNet] ne $net} {
+      error "scan: scan_in\[$bit\] has no port buffer"
+    }
+    set net [[$buffer findITerm Y] getNet]
     set path {}
     set wire 0.0
     while {[llength $path] <= $max_chain_length} {
