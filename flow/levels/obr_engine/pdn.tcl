@@ -21,7 +21,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+# The M5 offset puts each channel's pair inside the span that the top's M8
+# keeps between the partitions' halos (111.756 to 115.656 um west, 238.998
+# to 242.862 um east). At 0.300 the east channel's VSS stripe began 0.078 um
+# before that span, got no stack to M8 between the strips (2 stacks against
+# 22 for its VDD neighbour) and fed the column 3 trunk buffer through the
+# rails, VSS 6.25% (obr_engine-15). 0.636 is seven M5 tracks further.
+add_pdn_stripe -grid top_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.636
 add_pdn_stripe -grid top_grid -layer M8 -width 1.6   -spacing 0.4   -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid top_grid -layer M9 -width 1.6   -spacing 0.4   -pitch 5.0  -offset 2.0
 add_pdn_connect -grid top_grid -layers {M1 M2}
