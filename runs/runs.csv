@@ -52,3 +52,5 @@ sort_lane-14,sort_lane,d8fc6ad (lane inputs unchanged at 29028ac) in an empty bu
 obr_engine-17,obr_engine,trial changes (uncommitted) over 29028ac on the tree-stage views of sort_lane-14 and level_bank-20,a: decoder held under the bank span 113980 estimated overflows; b: with a taller south strip 59406; b2: taller strip alone -77.9 ps; all withdrawn,-43.1,-183.1,-7.3,113980,,3426.9,11.9,19642
 level_bank-20,level_bank,29028ac (centre spine 0.56),final and GDS (detailed route 0 violations after 15 passes; ECO=0); sign-off FAIL: routing drc lvs ir clocks pass; open slack electrical record,-125.3,-29217.8,-5.8,0,0,5274.8,68.1,34527
 obr_engine-18,obr_engine,29028ac on the tree-stage views of sort_lane-14 and level_bank-20,detailed route stopped after pass 13 (251 violations) at the end of the session; global route +10.5 ps 0 overflows,10.5,0.0,15.0,0,251,4020.9,,23474
+obr_engine-19,obr_engine,2f2454c route stage on obr_engine-18's global route with the routed views of sort_lane-14 and level_bank-20,detailed route capped at 20 passes: 174 violations (4 h 30 min on 8 threads); final stage not finished at the end of the session,,,,0,174,,,
+level_bank-21,level_bank,b8d95ca ECO stage on level_bank-20's routed database,repair -100.7 to -20.5 ps (repair's estimate); full reroute 48755 after pass 0 and 416 after pass 15; unfinished at the end of the session,-20.5,,8.9,,416,,,

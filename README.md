@@ -17,7 +17,10 @@ widened (level_bank-20), so that its global route with the read returns
 spread along the north edge clears; its detailed router then ended with no violation, and its sign-off run
 (level_bank-20) passes 25 checks, routing, DRC, LVS, IR drop and clocks
 among them, and leaves open setup (-125.3 ps at the crossbar), one scan input's hold (-5.8 ps) and
-slew, with the ECO stage not yet run. The top's GDS
+slew; the ECO stage's repair on it ran, but its router rerouted the whole
+bank and had not finished at the end of the session (level_bank-21). The
+top's detailed route on the partitions' routed views ended its 20-pass cap
+with 174 violations at the known south-east spot (obr_engine-19). The top's GDS
 (obr_engine-15, on the bank's earlier views) keeps 553 router violations at
 one spot in the south-east corner of its south strip, and its sign-off run
 fails on them, on setup, IR drop and clock slew; two more trials against
@@ -74,6 +77,9 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `level_bank` final database, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, routing, DRC, LVS, IR drop (0.326% VDD, 0.344% VSS) and clocks among them (run b, with the pending rows brought up to date); open: setup -125.3 ps at SS (768 endpoints, lanes' skid queues to the slices' data registers), hold -5.8 ps at SS at scan_in[9], 1,425 slew misses at SS, record; ECO stage not run; final report shift +7,230 / +7.9 ps; scan shift 10 of 10 chains; SLVT 6.2%, spares 2.66% / 22.4 um, utilization 68.1% | level_bank-20 | `29028ac` (ECO=0) |
 | `obr_engine` decoder held under the bank, taller south strip | 0 overflows; 0 ps | placement estimates of 113,980 and 59,406 overflows, and -77.9 ps with the taller strip alone, against 0 and -20.9 ps unchanged; withdrawn | obr_engine-17 | trials over `29028ac` |
 | `obr_engine` on the bank's tree-stage views of level_bank-20 | 0 violations; 0 ps | tree -6.0 / +4.2 ps; global route +10.5 / +15.0 ps, 0 overflows, 23,474 cells; detailed route 251 violations after pass 13 of a 16-pass cap (15,427 after pass 0; obr_engine-15 had 553 after pass 15), stopped unfinished at the end of the session | obr_engine-18 | `29028ac` |
+| `obr_engine` detailed route on the routed views of sort_lane-14 and level_bank-20 | 0 violations | 174 router violations after a cap of 20 passes (4 h 30 min on 8 threads); 283 of the 285 after pass 12 at the south-east spot (240 to 280 um by 0 to 20 um); placement to global route taken from obr_engine-18; final stage, GDS and sign-off not reached in the session | obr_engine-19 | route stage of `2f2454c` |
+| Top grid: both rails of each channel's M5 pair stacked to M8 | every M5 stripe stacked | east channel VSS stripe 2 stacks at an offset of 0.300 um, 23 at 0.636 um (VSS over the die 513 to 534, VDD 532); floorplan only, IR not yet measured on it | obr_engine-19 (grid probe) | `d69d0ff` |
+| `level_bank` ECO stage on the routed database | 0 violations; 0 ps | repair's own slack -100.7 to -20.5 ps, hold -11.5 to +8.9 ps, 316 + 198 buffers; the router rerouted the whole bank from 523,569 guides: 48,755 violations after pass 0, 416 after pass 15, unfinished | level_bank-21 | `b8d95ca` |
 | Flat timing, every level's final netlist and SPEF | 0 ps or more | func slow setup -137.7 ps (895 endpoints, inside the bank), func and shift fast hold -6.1 ps (1 endpoint, the bank's consumer row); shift slow +535.7 / +33.7 ps (`make flat-timing`) | obr_engine-14 with level_bank-16 and sort_lane-13 | |
 
 `DEPTH` was set to 32 from the first synthesis of every level
@@ -109,9 +115,14 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
   which repairs these on the routed database, has not run on this route.
 - `obr_engine` has a GDS and a sign-off run only on the bank's earlier
   routed views (obr_engine-15, 553 router violations). On level_bank-20's
-  tree-stage views it routed globally without overflow (obr_engine-18);
-  its detailed route, GDS and sign-off run on the bank's routed views are
-  the next step.
+  routed views its detailed route ended its 20-pass cap with 174
+  violations at the south-east spot (obr_engine-19); its final stage, GDS
+  and sign-off run are the next step.
+- The top's grid at `d69d0ff` stacks the east channel's VSS stripe to M8
+  (2 stacks before, 23 after); its IR drop needs a full top build.
+- Each scan input takes a port buffer at stitching from `e063572` (lane
+  tree stage on sort_lane-14's placement: 8 chains traced, +57.0 / +14.2
+  ps); no level has been routed with it yet.
 - The top's router spot is its own: on the bank's earlier pins
   (obr_engine-14, -15) as on the spread ones (obr_engine-13), the
   violations lie at 240 to 280 um in the south strip and the pocket under
@@ -122,12 +133,12 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
   channel, which holds one M5 pair of the grid in its 5.9 um of rows. The
   top's grid still differs from the specification's strap plan
   (obr_engine-01).
-- The ECO stage repairs timing on the routed bank (-137.7 to -55.5 ps) and
-  clears the routed nets around leftover violations, but its incremental
-  global route ran for three hours on the bank without ending
-  (level_bank-17), and the top's copy had not finished the stage after 50
-  minutes (obr_engine-14), so the stage has not yet patched a routed
-  database with violations.
+- The ECO stage repairs timing on the routed bank (-137.7 to -55.5 ps in
+  level_bank-17, -100.7 to -20.5 ps by the repair's own estimate in
+  level_bank-21), and in level_bank-21 its incremental global route ended,
+  but its detailed router reroutes the whole bank from the guides (48,755
+  violations after pass 0, 416 after pass 15, unfinished), so the stage has
+  not yet patched a routed database.
 - The ECO stage on the routed top stopped twice on pins without an access
   point (DRT-1231) and then routed every signal net afresh, leaving 3,065
   router violations and a worse setup (obr_engine-11); the router also
