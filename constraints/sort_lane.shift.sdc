@@ -33,6 +33,11 @@ set_timing_derate -late  1.05 -net_delay
 # The register file has a typical view only, so its margin is doubled.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# Its setup and hold checks take the same 10%: the late factor raises the
+# setup requirement and an early factor above 1 raises the hold
+# requirement, so that both are 50 x 1.1 = 55 ps at every memory input.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # ----------------------------------------------------------------------------
 # Drive and load

@@ -238,10 +238,12 @@ if {$level ne "obr_engine"} {
 read_checked "read_sdc $sdc" [list read_sdc $sdc]
 
 # The memories have typical views only. The partitions' own constraints
-# derate them by 10%, and the top's constraints, which time them here,
-# have no such line.
+# derate their delays and their setup and hold checks by 10%, and the
+# top's constraints, which time them here, have no such lines.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells -quiet {*/fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells -quiet {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells -quiet {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells -quiet {*/fakeram_256x64 */fakeregfile_128x64}]
 
 # OpenSTA disables the rising CLK to GCLK arc of an ICG whose SE is held at
 # 1, which leaves every gated register unclocked in shift mode. Those SE
