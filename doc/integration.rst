@@ -16,7 +16,9 @@ and one of ``level_bank``. The chip carries two engines, one for each exchange
 feed group, and both are placed copies of the same ``obr_engine`` views.
 
 The Makefile builds the hand-off views of every level, given in the following
-table. Each view is delivered for revision A0 and for revision A1.
+table, for revision A0. Revision A1 has not been implemented yet: no A1 patch,
+ECO script or view exists, and the column below gives the changes that it is
+planned to carry.
 
 ================  =====================================  ==================================================
 Level             Views                                  Revision A1
@@ -45,7 +47,9 @@ Pin             Frequency                          Ports on it
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and may be driven
 asynchronously. Each is synchronized inside and then acts synchronously, so the
-clock of a domain must run while its reset is low. Each reset can be applied
+clock of a domain must run while its reset is low. At power-up, ``core_rst_n``
+is released only after the third ``reg_clk`` edge at which ``reg_rst_n`` is
+sampled low. Each reset can be applied
 alone, with the outcome given in Order-Book Rebuild Engine: Interfaces,
 Section 10.
 
@@ -140,7 +144,8 @@ different slots can complete out of order (Interfaces, Section 7).
 9 Revisions A0 and A1
 =====================
 
-A1 differs from A0 in metal and via layers only. The pins, the outline and the
+A1, not yet implemented (Section 1), is to differ from A0 in metal and via
+layers only. The pins, the outline and the
 port budgets are the same, so A1 drops into an A0 floorplan. The visible
 differences are the following.
 

@@ -70,7 +70,9 @@ Bits       Field        Meaning
 =========  ===========  =============================================================
 127        valid        The record is present
 126        header       1 for a header record, 0 for a level record
-125        empty        With end marker: the record closes its side and carries no level
+125        empty        With end marker: the record closes its side and carries no level.
+                        Its price is ignored, and it counts toward neither the ``DEPTH``
+                        limit nor ``STATUS.RANGE``
 124:120    slot         Book slot, 0 to 31
 119        side         0 bid, 1 ask (level records)
 118        end          End marker: the record is the last of its side
@@ -146,7 +148,7 @@ leave a book to be replayed.
 
 A level record for a slot with no open book is dropped and sets
 ``STATUS.ORPHAN``. A level record beyond the ``DEPTH``-th of its side is
-dropped and sets ``STATUS.DEPTH``. Level records dropped for their offset
+dropped and sets ``STATUS.DEPTH``. Its end marker still closes the side. Level records dropped for their offset
 count toward that limit. A record beyond the ``DEPTH``-th sets only
 ``STATUS.DEPTH``, whatever its offset.
 
@@ -262,14 +264,16 @@ return nothing. Books in flight must be replayed.
 
 Each reset must be held low for at least four cycles of its clock, and the
 clock must run during reset. The core enters reset at the third edge after
-``core_rst_n`` is sampled low.
+``core_rst_n`` is sampled low. At power-up, ``core_rst_n`` is released only
+after the third ``reg_clk`` edge at which ``reg_rst_n`` is sampled low.
 
 A reset of ``reg_clk`` alone abandons a handshake in progress: ``reg_ack`` falls
-at the third ``reg_clk`` edge after ``reg_rst_n`` is sampled low and stays low
+at the second ``reg_clk`` edge after ``reg_rst_n`` is sampled low and stays low
 until a new request arrives. The core's registers are not changed by it, with
 one exception: a write that the core has already captured is still made. A
 request held high through the reset is taken as a new request once the reset
-ends.
+ends. Let *R'* be the first ``reg_clk`` edge that samples ``reg_rst_n`` high. A
+request is first sampled at edge *R'* + 2.
 
 11 Register port
 ================
@@ -281,8 +285,10 @@ in ``core_clk`` and raises ``reg_ack``. Read data is valid on ``reg_rdata`` whil
 ``reg_ack``. Address and data must stay stable while ``reg_req`` or ``reg_ack``
 is high.
 
-The registers are given in the following table. Addresses not listed read
-zero and ignore writes.
+The registers are given in the following table. Addresses and bits not
+listed read zero and ignore writes (``CONTROL`` bits 31:2, ``STATUS`` bits
+31:8). ``reg_rdata`` is undefined during the acknowledge of a write, and
+``reg_clk`` may stop between accesses while ``reg_rst_n`` is high.
 
 =======  ==============  ======  =====================================================
 Address  Name            Access  Contents
@@ -297,7 +303,8 @@ Address  Name            Access  Contents
 =======  ==============  ======  =====================================================
 
 With SNAP_ENABLE low, ``snap_ready`` is held low. With UPD_ENABLE low,
-``upd_ready`` is held low. The STATUS bits are given in the following table.
+``upd_ready`` is held low. Beats already accepted and requests already
+transferred still complete. The STATUS bits are given in the following table.
 Each is set by its event and cleared by writing one to it.
 
 ===  ============  ==========================================================
@@ -308,7 +315,9 @@ Bit  Name          Set when
 2    ORPHAN        A level record for a slot with no open book was dropped
 3    OPEN_LIMIT    A header for a fifth open book closed the open book in the lowest-numbered lane
 4    RESTART       A header named a book that was still open
-5    HOLD_FULL     The hold buffer was full (busy slots or a stopped bank queue)
+5    HOLD_FULL     The hold buffer was full (busy slots or a stopped bank queue). Set in
+                   every cycle in which it is full, so a clear while it stays full is
+                   undone at once
 6    Reserved      Reads 0
 7    Reserved      Reads 0 in revision A0, kept for revision A1
 ===  ============  ==========================================================

@@ -325,9 +325,14 @@ DEPTH    Cycles a book       Levels/cycle, 1 lane  4 lanes
 These are bounds. Header cycles at the decoder, records of one lane that meet
 in a beat, gaps in the replay and bank contention all lower the rate, and the
 fixed cost of each side weighs more on a short side. The target is 3.0 levels
-per cycle on the testbench workload, counted as the levels written to the bank
-over the cycles from the first accepted beat to the last busy bit falling. The
-rate is measured by the ``workload`` run and recorded in the README's results
+per cycle on the testbench's ``workload`` run. It replays 32 books of 28 to 32
+levels a side in random slot order, four open at a time with one record of each
+in every beat, and a new book starts as soon as one ends. Updater requests come
+in about 40% and consumer reads in about 20% of cycles. The rate counts
+2 x ``DEPTH`` level words a book, empty ranks included, over the cycles from the
+first accepted beat to the last busy bit falling. The book sizes and the
+arrangement decide the figure: full 32-level books in four staggered streams
+give about 2.98 levels per cycle. The rate is recorded in the README's results
 table.
 
 2.5 Level bank
@@ -791,10 +796,12 @@ Reset alone     First access        Cleared                           Kept
                                     queues, contention buffer, hold   lane buffers
                                     buffer, in-flight queue, busy
                                     bits, counters, registers
-``reg_rst_n``   two ``reg_clk``     handshake state                   every core register
-                edges after
-                release
+``reg_rst_n``   at ``reg_clk``      handshake state                   every core register
+                edge *R'* + 2
 ==============  ==================  ================================  =================================
+
+*R'* is the first ``reg_clk`` edge that samples ``reg_rst_n`` high, so a
+register request is first sampled at *R'* + 2.
 
 After a core reset, books that were in flight and held updater requests are
 lost, and reads in flight return nothing. The books in flight must be replayed.
@@ -1114,9 +1121,10 @@ total, and are given in the following table.
 ===============  ==========================================================================
 Run              Checks
 ===============  ==========================================================================
-``workload``     All 32 books replayed four at a time with updater and consumer traffic on
-                 other books. Prints ``FIGURE rebuild_levels_per_cycle`` and gives the
-                 activity for power.
+``workload``     32 books of 28 to 32 levels a side in random slot order, four open at a
+                 time, with updater requests in about 40% and consumer reads in about 20%
+                 of cycles (Section 2.4). Prints ``FIGURE rebuild_levels_per_cycle`` and
+                 gives the activity for power.
 ``stalls``       Updater requests racing headers on several books are held in order while
                  updates to other books complete
 ``collisions``   Consumer and updater meeting on one word or bank, with the outcomes of

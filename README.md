@@ -28,6 +28,11 @@ of the routed top with the grid of `d69d0ff` removes the east channel's
 peak, and VSS then peaks at 4.15% over the bank. Each miss stands in
 `signoff/pending`.
 
+Revision A1, the metal-only respin with updater aging at the bank arbiters
+and a sticky stall flag, has not been implemented yet: the Makefile builds
+revision A0 only, and no A1 patch, ECO script, sign-off configuration or
+layer comparison exists.
+
 <img src="runs/sort_lane-10.png" width="360" alt="sort_lane routed: register file on the west edge, logic and straps over the core">
 
 ## Targets and measured results
@@ -86,6 +91,9 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `level_bank` threshold-only ECO on the routed database, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, routing, DRC, LVS, IR drop (0.345%) and clocks (latency 324.0 ps, skew 86.6 ps, port skew 42.2 ps, clock slew 44.6 ps) among them; 3,646 cells one or two flavours faster; open: setup -37.9 ps at SS on 47 endpoints (+43.4 ps TT, +75.8 ps FF; -125.3 ps before), hold -5.7 ps at SS at `scan_in[9]` and -0.3 ps at FF at one scan input, 1,305 slew misses at SS and one capacitance miss, record; scan shift 10 of 10 chains; SLVT 13.2%, spares 2.66% / 22.4 um, utilization 68.1% | level_bank-22 | `7805550` ECO stage on level_bank-20 |
 | `obr_engine` threshold-only ECO on the routed top, sign-off | SIGNOFF PASS | 314 cells faster; setup met at SS, TT and FF (flow's figure +10.2 ps at SS, -102.8 ps before); sign-off (obr_engine-20b) SIGNOFF OPEN, 21 checks passed; setup +10.2 ps SS, +175.7 ps TT, +240.6 ps FF, shift +545.8 ps; open: routing (168), LVS (16 shorts), DRC (16 markers), slack (hold -20.5 ps at SS at `scan_in[51]` into the bank's `scan_in[9]`, -5.2 ps at FF on 6 endpoints), electrical (304 slew misses, 85 ports without a buffer), clocks (slew 161.9 ps at TT), IR (2.82% VDD, 5.84% VSS), levels (level_bank-22 is OPEN), record; power 160.9 mW; the first run, started before level_bank-22 ended, counted no bank power and is void | obr_engine-20 | `7805550` ECO stage on obr_engine-19 |
 | Top grid of `d69d0ff` on the routed top (probe) | 2.5% a rail | VDD 2.82%, VSS 4.15%, both over the bank's centre (177.3, 108.0 um); the east channel's VSS peak (5.84% on the old grid, obr_engine-20b) is gone (obr_engine-19's routed database with its grid rebuilt, `signoff run --only ir`; signal wires not checked against the moved M5 stripes) | obr_engine-19 grid probe | `d69d0ff` grid |
+| Revision A1 setup and hold, both modes | 0 ps or more | open: A1 not implemented | none | |
+| Revision A1 layers | only metal and via layers changed (empty layer XOR against A0) | open: A1 not implemented | none | |
+| Revision A1 changes | every change built from spares | open: A1 not implemented | none | |
 | Clock report, flat, every level's final netlist and SPEF | 150 ps at SS, partitions balanced to the top | mean arrival at SS: top registers 396.0 ps, lanes 368.4 to 420.5 ps, bank 421.5 ps; skew over all 24,308 sinks 177.8 ps at SS, 130.6 ps at FF; top registers against the partitions' mean -0.5 ps; alone at SS the lane's insertion is 159.7 ps mean (over by 9.7 ps) and the bank's 309.5 ps (over by 159.5 ps) (`make clock-report`) | obr_engine-20 with level_bank-22 and sort_lane-14 | |
 
 `DEPTH` was set to 32 from the first synthesis of every level
