@@ -26,6 +26,17 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# A level's route settings may ask repair_design for headroom on slew and
+# capacitance, where the detailed route loads drivers more than the global
+# route's estimate.
+if {![info exists repair_slew_margin]} {
+  set repair_slew_margin 0
+}
+if {![info exists repair_cap_margin]} {
+  set repair_cap_margin 0
+}
+
 # A level whose global route cannot be updated during repair (GRT-0228
 # at the bank even outside the incremental mode, level_bank-13) sets
 # repair_parasitics to placement. Its repairs then run on placement
@@ -35,7 +46,7 @@ if {[info exists repair_parasitics] && $repair_parasitics eq "placement"} {
   estimate_parasitics -placement
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  repair_design
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   detailed_placement -max_displacement {1000 300}
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -setup_margin 0 -hold_margin $hold_margin \
@@ -94,9 +105,10 @@ if {[llength $partition_masters]} {
 # (level_bank-11, level_bank-13) and the top (obr_engine-09, obr_engine-10).
 proc repair_step {step} {
   global setup_margin hold_margin repair_route_flags out_dir
+  global repair_slew_margin repair_cap_margin
   switch $step {
     design {
-      repair_design
+      repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     }
     timing {
       repair_timing -setup -setup_margin $setup_margin -repair_tns 100
