@@ -30,8 +30,6 @@ if {[file exists flow/levels/$level/crossings.tcl]} {
 # Every switching port needs a buffer or a register behind it. An input
 # that also feeds logic takes a buffer before all of its loads, since the
 # consumer's address bits met the bank-select XNOR directly (level_bank-16).
-# A scan flop's input mux counts as logic, so an input that meets a scan
-# flop takes a buffer too (the top's resets met SDFH flops, obr_engine-20b).
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set clock_nets {}
 foreach clock [all_clocks] {
@@ -50,7 +48,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {![$master isBlock] && ![string match {*DFF*} [$master getName]]
-        && ![regexp {^(DHL|DLL|ICG|BUF|HB)} [$master getName]]} {
+        && ![regexp {^(SDF|DHL|DLL|ICG|BUF|HB)} [$master getName]]} {
       set meets_logic 1
     }
   }
