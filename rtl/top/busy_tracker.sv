@@ -9,8 +9,8 @@ module busy_tracker
   input  logic                         core_clk,
   input  logic                         reset_n,
 
-  input  logic                         header_sent,
-  input  logic [SLOT_BITS-1:0]         header_slot,
+  input  logic                         claim_valid,
+  input  logic [SLOT_BITS-1:0]         claim_slot,
 
   input  logic [LANES-1:0]             done_valid,
   input  logic [LANES*SLOT_BITS-1:0]   done_slot,
@@ -51,7 +51,7 @@ module busy_tracker
     busy_set   = '0;
     busy_clear = '0;
     done_count = '0;
-    busy_set[header_slot] = header_sent;
+    busy_set[claim_slot] = claim_valid;
     for (int l = 0; l < LANES; l++) begin
       busy_clear = busy_clear | ({SLOTS{done_valid_q[l]}} & (SLOTS'(1) << done_slot_q[l]));
       done_count = done_count + 3'(done_valid_q[l]);

@@ -15,6 +15,7 @@ module hold_buffer
 
   input  logic                          insert,
   input  logic [ADDR_BITS+WORD_BITS:0]  insert_request,
+  input  logic                          insert_late,
   input  logic [SLOTS-1:0]              insert_onehot,
   input  logic [4:0]                    insert_rank,
 
@@ -25,6 +26,8 @@ module hold_buffer
   input  logic                          release_take,
 
   output logic [SLOTS-1:0]              nonempty,
+  output logic [SLOTS-1:0]              early_head,
+  output logic [SLOTS-1:0]              late_held,
   output logic [5:0]                    occupancy
 );
 
@@ -49,9 +52,12 @@ module hold_buffer
   logic [ENTRIES-1:0]                   entry_head_q;
   logic [RANK_BITS-1:0]                 entry_rank_q [ENTRIES];
   logic [REQUEST_BITS-1:0]              entry_request [ENTRIES];
+  logic [ENTRIES-1:0]                   entry_late;
   logic [SLOTS-1:0][COUNT_BITS-1:0]     slot_count_q;
   logic [SLOTS-1:0]                     nonempty_q;
   logic [SLOTS-1:0]                     single_q;
+  logic [SLOTS-1:0]                     early_head_q;
+  logic [SLOTS-1:0]                     late_held_q;
   logic [COUNT_BITS-1:0]                occupancy_q;
 
   logic [SLOTS-1:0]                     slot_up;
@@ -78,6 +84,9 @@ module hold_buffer
   logic [ENTRIES-1:0]                   same_slot;
   logic [ENTRIES-1:0]                   head_hit;
   logic [ENTRIES-1:0]                   leaving;
+  logic                                 insert_head;
+  logic                                 second_early;
+  logic                                 other_late;
 
   // A slot with all 32 entries takes no insert, so five bits are enough.
   assign query_count = RANK_BITS'(slot_count_q[query_slot]);
@@ -108,10 +117,13 @@ module hold_buffer
   // Entries
   // ---------------------------------------------------------------------------
   // Each entry keeps its rank among the held requests of its slot, and a head
-  // flag for rank 0.
+  // flag for rank 0. A late entry saw its slot busy and waits for the busy
+  // bit to fall. An early entry was transferred before the slot's claim and
+  // may leave while the bit is set.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic                    entry_clock;
     logic [REQUEST_BITS-1:0] request_q;
+    logic                    late_q;
 
     clock_gate u_gate (
       .clock       (core_clk),
@@ -122,9 +134,11 @@ module hold_buffer
 
     always_ff @(posedge entry_clock) begin
       request_q <= insert_request;
+      late_q    <= insert_late;
     end
 
     assign entry_request[i] = request_q;
+    assign entry_late[i]    = late_q;
   end
 
   always_ff @(posedge core_clk) begin
@@ -153,7 +167,7 @@ module hold_buffer
   // Round robin over slots whose requests may go. The slot in the release
   // stage is left out for one cycle, since its next head is only known once
   // the current one has left.
-  assign choosable   = nonempty_q & ~busy & ~release_onehot_q;
+  assign choosable   = nonempty_q & (~busy | early_head_q) & ~release_onehot_q;
   assign above_upper = set_below(choosable & upper_mask_q);
   assign above_any   = set_below(choosable);
   assign pick_upper  = choosable & upper_mask_q & ~above_upper;
@@ -193,10 +207,14 @@ module hold_buffer
   // plain OR with the request that passes the stall.
   always_comb begin
     release_request = '0;
+    second_early    = 1'b0;
+    other_late      = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       same_slot[i]    = entry_valid_q[i] && entry_request[i][SLOT_MSB -: SLOT_BITS] == release_slot_q;
       head_hit[i]     = same_slot[i] && entry_head_q[i];
       release_request = release_request | ({REQUEST_BITS{head_hit[i] && release_take}} & entry_request[i]);
+      second_early    = second_early || (same_slot[i] && entry_rank_q[i] == RANK_BITS'(1) && !entry_late[i]);
+      other_late      = other_late || (same_slot[i] && !entry_head_q[i] && entry_late[i]);
     end
   end
 
@@ -207,7 +225,11 @@ module hold_buffer
   // Counts
   // ---------------------------------------------------------------------------
   // nonempty and single (a count of one) are kept as flags, so that the slot
-  // choice does not wait for the counters.
+  // choice does not wait for the counters. When a head leaves, the early head
+  // and late flags of its slot come from the rank 1 entry and the other late
+  // entries.
+  assign insert_head = insert && insert_rank == '0;
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_up[s]   = insert && insert_onehot[s];
@@ -221,6 +243,8 @@ module hold_buffer
       slot_count_q <= '0;
       nonempty_q   <= '0;
       single_q     <= '0;
+      early_head_q <= '0;
+      late_held_q  <= '0;
       occupancy_q  <= '0;
     end else begin
       occupancy_q <= occupancy_q + COUNT_BITS'(insert) - COUNT_BITS'(release_take);
@@ -230,11 +254,19 @@ module hold_buffer
         single_q[s]     <= (slot_up[s] && !slot_down[s] && !nonempty_q[s])
                         || (single_q[s] && slot_up[s] == slot_down[s])
                         || (slot_down[s] && !slot_up[s] && slot_count_q[s] == COUNT_BITS'(2));
+        late_held_q[s]  <= (slot_up[s] && insert_late) || (late_held_q[s] && !(slot_down[s] && !other_late));
+        if (slot_up[s] && insert_head) begin
+          early_head_q[s] <= !insert_late;
+        end else if (slot_down[s]) begin
+          early_head_q[s] <= second_early;
+        end
       end
     end
   end
 
-  assign nonempty  = nonempty_q;
-  assign occupancy = occupancy_q;
+  assign nonempty   = nonempty_q;
+  assign early_head = early_head_q;
+  assign late_held  = late_held_q;
+  assign occupancy  = occupancy_q;
 
 endmodule

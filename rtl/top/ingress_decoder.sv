@@ -22,10 +22,11 @@ module ingress_decoder
 
   input  logic [SLOTS-1:0]                    busy,
   input  logic [SLOTS-1:0]                    slot_queued,
+  input  logic [SLOTS-1:0]                    slot_late,
   input  logic                                port_valid,
   input  logic [SLOT_BITS-1:0]                port_slot,
-  output logic                                header_sent,
-  output logic [SLOT_BITS-1:0]                header_slot,
+  output logic                                claim_valid,
+  output logic [SLOT_BITS-1:0]                claim_slot,
 
   output logic                                orphan_seen,
   output logic                                open_limit_seen,
@@ -92,7 +93,9 @@ module ingress_decoder
   logic    [LANES-1:0][SLOT_BITS-1:0]         open_slot_q;
   logic    [LANES-1:0][1:0]                   credit_q;
 
-  logic    [SLOTS-1:0]                        slot_blocked;
+  logic    [SLOTS-1:0]                        claim_blocked;
+  logic                                       port_open;
+  logic                                       claimed_q;
   logic    [LANES-1:0]                        free_lane;
   logic    [LANES-1:0]                        header_lane;
   logic                                       all_open;
@@ -107,6 +110,7 @@ module ingress_decoder
   logic    [RECORDS-1:0]                      orphan;
   logic    [RECORDS-1:0]                      level_clear;
   logic    [RECORDS-1:0]                      abort_clear;
+  logic    [RECORDS-1:0]                      claim_clear;
   logic    [RECORDS-1:0]                      header_clear;
   logic    [RECORDS-1:0]                      passes;
   logic    [RECORDS-1:0]                      turn;
@@ -116,6 +120,7 @@ module ingress_decoder
   logic                                       none_pending;
   logic    [RECORDS-1:0]                      level_go;
   logic    [RECORDS-1:0]                      drop;
+  logic    [RECORDS-1:0]                      claim_go;
   logic    [RECORDS-1:0]                      header_go;
   logic    [RECORDS-1:0]                      abort_go;
   logic    [RECORDS-1:0]                      consumed;
@@ -130,6 +135,7 @@ module ingress_decoder
   logic    [LANES-1:0][LANE_REC_BITS-1:0]     lane_word;
   logic    [LANES-1:0]                        rec_valid_q;
 
+  logic                                       claim_going;
   logic                                       header_going;
   logic    [SLOT_BITS-1:0]                    header_going_slot;
   logic                                       orphan_q;
@@ -237,9 +243,10 @@ module ingress_decoder
     end
   end
 
-  assign header_lane  = free_lane & (~free_lane + 1'b1);
-  assign all_open     = &open_valid_q;
-  assign slot_blocked = busy | slot_queued;
+  assign header_lane   = free_lane & (~free_lane + 1'b1);
+  assign all_open      = &open_valid_q;
+  assign claim_blocked = busy | slot_late;
+  assign port_open     = port_valid && !claimed_q;
 
   // ---------------------------------------------------------------------------
   // Record decisions
@@ -249,13 +256,19 @@ module ingress_decoder
   // header acts only as the first pending record of the beat and ends its
   // cycle, because it reads and changes the book table that the records
   // around it see.
+  //
+  // A header is claimed first, which sets its busy bit, and is taken once
+  // the updater requests of its slot from before the claim are in their
+  // banks. Both happen at one edge when none is outstanding. Requests
+  // transferred from the claim edge on see the busy bit and are held as late,
+  // so the port flop is not looked at once the header is claimed.
   always_comb begin
     // book and port lookups
     for (int r = 0; r < RECORDS; r++) begin
       for (int l = 0; l < LANES; l++) begin
         open_match[r][l] = open_valid_q[l] && open_slot_q[l] == beat_q[r].slot;
       end
-      port_match[r] = port_valid && port_slot == beat_q[r].slot;
+      port_match[r] = port_open && port_slot == beat_q[r].slot;
       is_level[r]   = pending_q[r] && !beat_q[r].header;
       is_header[r]  = pending_q[r] && beat_q[r].header;
       has_book[r]   = |open_match[r];
@@ -274,7 +287,9 @@ module ingress_decoder
       orphan[r]       = is_level[r] && !has_book[r];
       level_clear[r]  = |(open_match[r] & rec_ready_q & ~claimed_before[r]);
       abort_clear[r]  = |(abort_lane[r] & rec_ready_q);
-      header_clear[r] = !has_book[r] && !slot_blocked[beat_q[r].slot] && !port_match[r] && free_lane != '0;
+      claim_clear[r]  = !claimed_q && !has_book[r] && !claim_blocked[beat_q[r].slot] && free_lane != '0;
+      header_clear[r] = (claimed_q || claim_clear[r]) && !slot_queued[beat_q[r].slot] && !port_match[r]
+                     && free_lane != '0;
       passes[r]       = !pending_q[r] || orphan[r] || (is_level[r] && level_clear[r]);
     end
 
@@ -294,6 +309,7 @@ module ingress_decoder
       front_header[r] = front[r] && is_header[r];
       level_go[r]     = turn[r] && is_level[r] && level_clear[r];
       drop[r]         = turn[r] && orphan[r];
+      claim_go[r]     = front_header[r] && claim_clear[r];
       header_go[r]    = front_header[r] && header_clear[r];
       abort_go[r]     = front_header[r] && abort_clear[r];
       consumed[r]     = level_go[r] || drop[r] || header_go[r];
@@ -365,9 +381,10 @@ module ingress_decoder
   assign rec_valid = rec_valid_q;
 
   // ---------------------------------------------------------------------------
-  // Open books and lane credits
+  // Claim, open books and lane credits
   // ---------------------------------------------------------------------------
   always_comb begin
+    claim_going       = claim_go != '0;
     header_going      = header_go != '0;
     header_going_slot = '0;
     for (int r = 0; r < RECORDS; r++) begin
@@ -377,11 +394,13 @@ module ingress_decoder
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
+      claimed_q    <= 1'b0;
       open_valid_q <= '0;
       open_ask_q   <= '0;
       open_slot_q  <= '0;
       credit_q     <= {LANES{2'(CREDITS)}};
     end else begin
+      claimed_q <= (claimed_q || claim_going) && !header_going;
       for (int l = 0; l < LANES; l++) begin
         if (header_going && header_lane[l]) begin
           open_valid_q[l] <= 1'b1;
@@ -397,8 +416,8 @@ module ingress_decoder
     end
   end
 
-  assign header_sent = header_going;
-  assign header_slot = header_going_slot;
+  assign claim_valid = claim_going;
+  assign claim_slot  = header_going_slot;
 
   // ---------------------------------------------------------------------------
   // Status events

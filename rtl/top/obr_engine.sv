@@ -59,10 +59,11 @@ module obr_engine
   // Decoder, busy bits and stall
   logic [SLOTS-1:0]                    busy;
   logic [SLOTS-1:0]                    slot_queued;
+  logic [SLOTS-1:0]                    slot_late;
   logic                                port_valid;
   logic [SLOT_BITS-1:0]                port_slot;
-  logic                                header_sent;
-  logic [SLOT_BITS-1:0]                header_slot;
+  logic                                claim_valid;
+  logic [SLOT_BITS-1:0]                claim_slot;
   logic [2:0]                          books_done;
   logic [2:0]                          records_accepted;
   logic                                orphan_seen;
@@ -140,10 +141,11 @@ module obr_engine
     .book_freed       (book_freed),
     .busy             (busy),
     .slot_queued      (slot_queued),
+    .slot_late        (slot_late),
     .port_valid       (port_valid),
     .port_slot        (port_slot),
-    .header_sent      (header_sent),
-    .header_slot      (header_slot),
+    .claim_valid      (claim_valid),
+    .claim_slot       (claim_slot),
     .orphan_seen      (orphan_seen),
     .open_limit_seen  (open_limit_seen),
     .restart_seen     (restart_seen),
@@ -153,8 +155,8 @@ module obr_engine
   busy_tracker u_busy (
     .core_clk    (core_clk),
     .reset_n     (reset_n[1]),
-    .header_sent (header_sent),
-    .header_slot (header_slot),
+    .claim_valid (claim_valid),
+    .claim_slot  (claim_slot),
     .done_valid  (done_valid),
     .done_slot   (done_slot),
     .busy        (busy),
@@ -180,6 +182,7 @@ module obr_engine
     .upd_rdata      (upd_rdata),
     .busy           (busy),
     .slot_queued    (slot_queued),
+    .slot_late      (slot_late),
     .port_valid     (port_valid),
     .port_slot      (port_slot),
     .upd_req_valid  (upd_req_valid),

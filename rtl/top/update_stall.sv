@@ -22,6 +22,7 @@ module update_stall
 
   input  logic [SLOTS-1:0]              busy,
   output logic [SLOTS-1:0]              slot_queued,
+  output logic [SLOTS-1:0]              slot_late,
   output logic                          port_valid,
   output logic [SLOT_BITS-1:0]          port_slot,
 
@@ -64,6 +65,8 @@ module update_stall
   logic                                 stall_clock;
 
   logic [SLOTS-1:0]                     held_slots;
+  logic [SLOTS-1:0]                     early_head;
+  logic [SLOTS-1:0]                     late_held;
   logic                                 release_valid;
   logic [SLOT_BITS-1:0]                 release_slot;
   logic [REQUEST_BITS-1:0]              release_request;
@@ -156,7 +159,8 @@ module update_stall
   // ---------------------------------------------------------------------------
   // A request for a busy slot, or behind a held request of its slot, is held.
   // A request that may go but finds the bank port taken also waits in the
-  // hold buffer, from where it can leave in the next cycle.
+  // hold buffer, from where it can leave in the next cycle. A request that
+  // saw its slot busy is late, and the others are early.
   assign out_open     = req_ready_q && tracker_room;
   assign release_take = release_valid && out_open;
   assign pass         = stall_valid_q && !stall_held_q && out_open && !release_valid;
@@ -171,6 +175,7 @@ module update_stall
     .query_count     (port_count),
     .insert          (insert),
     .insert_request  (stall_request_q),
+    .insert_late     (stall_busy_q),
     .insert_onehot   (stall_onehot_q),
     .insert_rank     (stall_rank),
     .busy            (busy),
@@ -179,6 +184,8 @@ module update_stall
     .release_request (release_request),
     .release_take    (release_take),
     .nonempty        (held_slots),
+    .early_head      (early_head),
+    .late_held       (late_held),
     .occupancy       (occupancy)
   );
 
@@ -250,12 +257,16 @@ module update_stall
     .pending   (inflight)
   );
 
-  // A header for a slot waits while any request for it is past the port.
-  // The port flop is given by valid and slot, and the others as a mask.
+  // A claimed header waits for the early requests of its slot. While the
+  // slot is busy its late requests stand behind the early ones, so an early
+  // head stands for every early entry. A header is not claimed while its slot
+  // has a late request. The port flop is given by valid and slot.
   assign slot_queued = inflight
-                     | held_slots
-                     | ({SLOTS{stall_valid_q}} & stall_onehot_q)
+                     | early_head
+                     | ({SLOTS{stall_valid_q && !stall_busy_q}} & stall_onehot_q)
                      | ({SLOTS{out_valid_q}} & out_onehot_q);
+  assign slot_late   = late_held
+                     | ({SLOTS{stall_valid_q && stall_busy_q}} & stall_onehot_q);
   assign port_valid  = port_valid_q;
 
   // ---------------------------------------------------------------------------
