@@ -21,6 +21,7 @@ module ingress_decoder
   input  logic [LANES-1:0]                    book_freed,
 
   input  logic [SLOTS-1:0]                    busy,
+  input  logic                                busy_full,
   input  logic [SLOTS-1:0]                    slot_queued,
   input  logic [SLOTS-1:0]                    slot_late,
   input  logic                                port_valid,
@@ -245,7 +246,7 @@ module ingress_decoder
 
   assign header_lane   = free_lane & (~free_lane + 1'b1);
   assign all_open      = &open_valid_q;
-  assign claim_blocked = busy | slot_late;
+  assign claim_blocked = busy | slot_late | {SLOTS{busy_full}};
   assign port_open     = port_valid && !claimed_q;
 
   // ---------------------------------------------------------------------------

@@ -58,6 +58,7 @@ module obr_engine
 
   // Decoder, busy bits and stall
   logic [SLOTS-1:0]                    busy;
+  logic                                busy_full;
   logic [SLOTS-1:0]                    slot_queued;
   logic [SLOTS-1:0]                    slot_late;
   logic                                port_valid;
@@ -140,6 +141,7 @@ module obr_engine
     .rec_ready        (rec_ready),
     .book_freed       (book_freed),
     .busy             (busy),
+    .busy_full        (busy_full),
     .slot_queued      (slot_queued),
     .slot_late        (slot_late),
     .port_valid       (port_valid),
@@ -157,10 +159,12 @@ module obr_engine
     .reset_n     (reset_n[1]),
     .claim_valid (claim_valid),
     .claim_slot  (claim_slot),
+    .slot_late   (slot_late),
     .done_valid  (done_valid),
     .done_slot   (done_slot),
     .busy        (busy),
     .busy_mask   (busy_mask),
+    .busy_full   (busy_full),
     .books_done  (books_done)
   );
 
