@@ -95,6 +95,7 @@ module ingress_decoder
   logic    [LANES-1:0][1:0]                   credit_q;
 
   logic    [SLOTS-1:0]                        claim_blocked;
+  logic    [SLOTS-1:0]                        take_blocked;
   logic                                       port_open;
   logic                                       claimed_q;
   logic    [LANES-1:0]                        free_lane;
@@ -247,6 +248,7 @@ module ingress_decoder
   assign header_lane   = free_lane & (~free_lane + 1'b1);
   assign all_open      = &open_valid_q;
   assign claim_blocked = busy | slot_late | {SLOTS{busy_full}};
+  assign take_blocked  = slot_queued | ({SLOTS{!claimed_q}} & claim_blocked);
   assign port_open     = port_valid && !claimed_q;
 
   // ---------------------------------------------------------------------------
@@ -289,8 +291,7 @@ module ingress_decoder
       level_clear[r]  = |(open_match[r] & rec_ready_q & ~claimed_before[r]);
       abort_clear[r]  = |(abort_lane[r] & rec_ready_q);
       claim_clear[r]  = !claimed_q && !has_book[r] && !claim_blocked[beat_q[r].slot] && free_lane != '0;
-      header_clear[r] = (claimed_q || claim_clear[r]) && !slot_queued[beat_q[r].slot] && !port_match[r]
-                     && free_lane != '0;
+      header_clear[r] = !has_book[r] && !take_blocked[beat_q[r].slot] && !port_match[r] && free_lane != '0;
       passes[r]       = !pending_q[r] || orphan[r] || (is_level[r] && level_clear[r]);
     end
 
