@@ -11,13 +11,13 @@ module hold_buffer
   input  logic                          scan_en,
 
   input  logic [SLOT_BITS-1:0]          query_slot,
-  output logic [4:0]                    query_count,
+  output logic [5:0]                    query_count,
 
   input  logic                          insert,
   input  logic [ADDR_BITS+WORD_BITS:0]  insert_request,
   input  logic                          insert_late,
   input  logic [SLOTS-1:0]              insert_onehot,
-  input  logic [4:0]                    insert_rank,
+  input  logic [5:0]                    insert_rank,
 
   input  logic [SLOTS-1:0]              busy,
   output logic                          release_valid,
@@ -31,8 +31,8 @@ module hold_buffer
   output logic [5:0]                    occupancy
 );
 
-  localparam int ENTRIES      = 32;
-  localparam int RANK_BITS    = 5;
+  localparam int ENTRIES      = 35;
+  localparam int RANK_BITS    = 6;
   localparam int COUNT_BITS   = 6;
   localparam int REQUEST_BITS = ADDR_BITS + WORD_BITS + 1;
   localparam int SLOT_MSB     = ADDR_BITS + WORD_BITS - 1;
@@ -43,6 +43,15 @@ module hold_buffer
     logic [SLOTS-1:0] below;
     below = vector << 1;
     for (int span = 1; span < SLOTS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return below;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] entries_below(input logic [ENTRIES-1:0] vector);
+    logic [ENTRIES-1:0] below;
+    below = vector << 1;
+    for (int span = 1; span < ENTRIES; span = span * 2) begin
       below = below | (below << span);
     end
     return below;
@@ -88,15 +97,14 @@ module hold_buffer
   logic                                 second_early;
   logic                                 other_late;
 
-  // A slot with all 32 entries takes no insert, so five bits are enough.
-  assign query_count = RANK_BITS'(slot_count_q[query_slot]);
+  assign query_count = slot_count_q[query_slot];
 
   // ---------------------------------------------------------------------------
   // Free entry
   // ---------------------------------------------------------------------------
   // The free entry is chosen a cycle ahead among entries that were already
   // free. The entry released at the last edge stands in when there is none,
-  // which happens only with 31 entries in use.
+  // which happens only when the last free entry was written at that edge.
   assign write_entry = {ENTRIES{insert}} & (free_any_q ? free_entry_q : freed_entry_q);
   assign free_after  = ~entry_valid_q & ~write_entry;
   assign leaving     = {ENTRIES{release_take}} & head_hit;
@@ -107,7 +115,7 @@ module hold_buffer
       free_any_q    <= 1'b0;
       freed_entry_q <= '0;
     end else begin
-      free_entry_q  <= free_after & ~set_below(free_after);
+      free_entry_q  <= free_after & ~entries_below(free_after);
       free_any_q    <= free_after != '0;
       freed_entry_q <= leaving;
     end

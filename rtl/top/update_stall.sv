@@ -42,7 +42,10 @@ module update_stall
 
   localparam int REQUEST_BITS = ADDR_BITS + WORD_BITS + 1;
   localparam int SLOT_MSB     = ADDR_BITS + WORD_BITS - 1;
-  localparam int CAPACITY     = 32;
+  // Eight busy books with four racing requests each, the port and stall
+  // registers, and one more so that a request for an idle slot is still
+  // taken.
+  localparam int CAPACITY     = 35;
 
   logic                                 take;
   logic                                 upd_ready_q;
@@ -50,7 +53,7 @@ module update_stall
   logic                                 port_valid_q;
   logic [REQUEST_BITS-1:0]              port_request_q;
   logic                                 port_clock;
-  logic [4:0]                           port_count;
+  logic [5:0]                           port_count;
   logic                                 port_behind_insert;
   logic                                 port_behind_release;
 
@@ -60,8 +63,8 @@ module update_stall
   logic                                 stall_held_q;
   logic                                 stall_busy_q;
   logic [SLOTS-1:0]                     stall_onehot_q;
-  logic [4:0]                           stall_count_q;
-  logic [4:0]                           stall_rank;
+  logic [5:0]                           stall_count_q;
+  logic [5:0]                           stall_rank;
   logic                                 stall_clock;
 
   logic [SLOTS-1:0]                     held_slots;
@@ -139,7 +142,7 @@ module update_stall
     stall_onehot_q  <= SLOTS'(1) << port_slot;
     stall_busy_q    <= busy[port_slot];
     stall_held_q    <= busy[port_slot] || held_slots[port_slot] || port_behind_insert;
-    stall_count_q   <= port_count + 5'(port_behind_insert) - 5'(port_behind_release);
+    stall_count_q   <= port_count + 6'(port_behind_insert) - 6'(port_behind_release);
   end
 
   always_ff @(posedge core_clk) begin
@@ -165,7 +168,7 @@ module update_stall
   assign release_take = release_valid && out_open;
   assign pass         = stall_valid_q && !stall_held_q && out_open && !release_valid;
   assign insert       = stall_valid_q && !pass;
-  assign stall_rank   = stall_count_q - 5'(release_take && release_slot == stall_slot);
+  assign stall_rank   = stall_count_q - 6'(release_take && release_slot == stall_slot);
 
   hold_buffer u_hold (
     .core_clk        (core_clk),
@@ -192,7 +195,7 @@ module update_stall
   // ---------------------------------------------------------------------------
   // Ready
   // ---------------------------------------------------------------------------
-  // The hold buffer counts the two flops ahead of it, so that up to 32
+  // The hold buffer counts the two flops ahead of it, so that up to 35
   // requests are held. Ready stays high while one more fits behind them. The
   // port's valid only selects between two precomputed limits, to keep the
   // input path short.
