@@ -97,7 +97,7 @@ module ingress_decoder
   logic    [SLOTS-1:0]                        claim_blocked;
   logic    [SLOTS-1:0]                        take_blocked;
   logic                                       port_open;
-  logic                                       claimed_q;
+  logic                                       header_claimed_q;
   logic    [LANES-1:0]                        free_lane;
   logic    [LANES-1:0]                        header_lane;
   logic                                       all_open;
@@ -248,8 +248,8 @@ module ingress_decoder
   assign header_lane   = free_lane & (~free_lane + 1'b1);
   assign all_open      = &open_valid_q;
   assign claim_blocked = busy | slot_late | {SLOTS{busy_full}};
-  assign take_blocked  = slot_queued | ({SLOTS{!claimed_q}} & claim_blocked);
-  assign port_open     = port_valid && !claimed_q;
+  assign take_blocked  = slot_queued | ({SLOTS{!header_claimed_q}} & claim_blocked);
+  assign port_open     = port_valid && !header_claimed_q;
 
   // ---------------------------------------------------------------------------
   // Record decisions
@@ -290,7 +290,7 @@ module ingress_decoder
       orphan[r]       = is_level[r] && !has_book[r];
       level_clear[r]  = |(open_match[r] & rec_ready_q & ~claimed_before[r]);
       abort_clear[r]  = |(abort_lane[r] & rec_ready_q);
-      claim_clear[r]  = !claimed_q && !has_book[r] && !claim_blocked[beat_q[r].slot] && free_lane != '0;
+      claim_clear[r]  = !header_claimed_q && !has_book[r] && !claim_blocked[beat_q[r].slot] && free_lane != '0;
       header_clear[r] = !has_book[r] && !take_blocked[beat_q[r].slot] && !port_match[r] && free_lane != '0;
       passes[r]       = !pending_q[r] || orphan[r] || (is_level[r] && level_clear[r]);
     end
@@ -396,13 +396,13 @@ module ingress_decoder
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
-      claimed_q    <= 1'b0;
-      open_valid_q <= '0;
-      open_ask_q   <= '0;
-      open_slot_q  <= '0;
-      credit_q     <= {LANES{2'(CREDITS)}};
+      header_claimed_q <= 1'b0;
+      open_valid_q     <= '0;
+      open_ask_q       <= '0;
+      open_slot_q      <= '0;
+      credit_q         <= {LANES{2'(CREDITS)}};
     end else begin
-      claimed_q <= (claimed_q || claim_going) && !header_going;
+      header_claimed_q <= (header_claimed_q || claim_going) && !header_going;
       for (int l = 0; l < LANES; l++) begin
         if (header_going && header_lane[l]) begin
           open_valid_q[l] <= 1'b1;
