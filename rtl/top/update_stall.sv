@@ -22,6 +22,7 @@ module update_stall
 
   input  logic [SLOTS-1:0]              busy,
   output logic [SLOTS-1:0]              slot_queued,
+  output logic [SLOTS-1:0]              slot_late,
   output logic                          port_valid,
   output logic [SLOT_BITS-1:0]          port_slot,
 
@@ -41,7 +42,10 @@ module update_stall
 
   localparam int REQUEST_BITS = ADDR_BITS + WORD_BITS + 1;
   localparam int SLOT_MSB     = ADDR_BITS + WORD_BITS - 1;
-  localparam int CAPACITY     = 32;
+  // Eight busy books with four racing requests each, the port and stall
+  // registers, and one more so that a request for an idle slot is still
+  // taken.
+  localparam int CAPACITY     = 35;
 
   logic                                 take;
   logic                                 upd_ready_q;
@@ -49,7 +53,7 @@ module update_stall
   logic                                 port_valid_q;
   logic [REQUEST_BITS-1:0]              port_request_q;
   logic                                 port_clock;
-  logic [4:0]                           port_count;
+  logic [5:0]                           port_count;
   logic                                 port_behind_insert;
   logic                                 port_behind_release;
 
@@ -59,11 +63,13 @@ module update_stall
   logic                                 stall_held_q;
   logic                                 stall_busy_q;
   logic [SLOTS-1:0]                     stall_onehot_q;
-  logic [4:0]                           stall_count_q;
-  logic [4:0]                           stall_rank;
+  logic [5:0]                           stall_count_q;
+  logic [5:0]                           stall_rank;
   logic                                 stall_clock;
 
   logic [SLOTS-1:0]                     held_slots;
+  logic [SLOTS-1:0]                     early_head;
+  logic [SLOTS-1:0]                     late_held;
   logic                                 release_valid;
   logic [SLOT_BITS-1:0]                 release_slot;
   logic [REQUEST_BITS-1:0]              release_request;
@@ -136,7 +142,7 @@ module update_stall
     stall_onehot_q  <= SLOTS'(1) << port_slot;
     stall_busy_q    <= busy[port_slot];
     stall_held_q    <= busy[port_slot] || held_slots[port_slot] || port_behind_insert;
-    stall_count_q   <= port_count + 5'(port_behind_insert) - 5'(port_behind_release);
+    stall_count_q   <= port_count + 6'(port_behind_insert) - 6'(port_behind_release);
   end
 
   always_ff @(posedge core_clk) begin
@@ -156,12 +162,13 @@ module update_stall
   // ---------------------------------------------------------------------------
   // A request for a busy slot, or behind a held request of its slot, is held.
   // A request that may go but finds the bank port taken also waits in the
-  // hold buffer, from where it can leave in the next cycle.
+  // hold buffer, from where it can leave in the next cycle. A request that
+  // saw its slot busy is late, and the others are early.
   assign out_open     = req_ready_q && tracker_room;
   assign release_take = release_valid && out_open;
   assign pass         = stall_valid_q && !stall_held_q && out_open && !release_valid;
   assign insert       = stall_valid_q && !pass;
-  assign stall_rank   = stall_count_q - 5'(release_take && release_slot == stall_slot);
+  assign stall_rank   = stall_count_q - 6'(release_take && release_slot == stall_slot);
 
   hold_buffer u_hold (
     .core_clk        (core_clk),
@@ -171,6 +178,7 @@ module update_stall
     .query_count     (port_count),
     .insert          (insert),
     .insert_request  (stall_request_q),
+    .insert_late     (stall_busy_q),
     .insert_onehot   (stall_onehot_q),
     .insert_rank     (stall_rank),
     .busy            (busy),
@@ -179,13 +187,15 @@ module update_stall
     .release_request (release_request),
     .release_take    (release_take),
     .nonempty        (held_slots),
+    .early_head      (early_head),
+    .late_held       (late_held),
     .occupancy       (occupancy)
   );
 
   // ---------------------------------------------------------------------------
   // Ready
   // ---------------------------------------------------------------------------
-  // The hold buffer counts the two flops ahead of it, so that up to 32
+  // The hold buffer counts the two flops ahead of it, so that up to 35
   // requests are held. Ready stays high while one more fits behind them. The
   // port's valid only selects between two precomputed limits, to keep the
   // input path short.
@@ -250,12 +260,16 @@ module update_stall
     .pending   (inflight)
   );
 
-  // A header for a slot waits while any request for it is past the port.
-  // The port flop is given by valid and slot, and the others as a mask.
+  // A claimed header waits for the early requests of its slot. While the
+  // slot is busy its late requests stand behind the early ones, so an early
+  // head stands for every early entry. A header is not claimed while its slot
+  // has a late request. The port flop is given by valid and slot.
   assign slot_queued = inflight
-                     | held_slots
-                     | ({SLOTS{stall_valid_q}} & stall_onehot_q)
+                     | early_head
+                     | ({SLOTS{stall_valid_q && !stall_busy_q}} & stall_onehot_q)
                      | ({SLOTS{out_valid_q}} & out_onehot_q);
+  assign slot_late   = late_held
+                     | ({SLOTS{stall_valid_q && stall_busy_q}} & stall_onehot_q);
   assign port_valid  = port_valid_q;
 
   // ---------------------------------------------------------------------------
