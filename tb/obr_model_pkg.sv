@@ -256,10 +256,10 @@ package obr_model_pkg;
   } upd_op_t;
 
   // A racing request is transferred after its slot's header is accepted but
-  // before busy_mask shows the slot busy. It is made before the rebuild when
-  // the header is taken by a lane after it, and held otherwise, so both
-  // orders are allowed. World c puts the first c racing requests before the
-  // rebuild and the rest after it.
+  // before busy_mask shows the slot busy. World c puts the first c racing
+  // requests before the rebuild and the rest after it. Every world stays
+  // open until busy_mask is seen high, which fixes the claim edge and so
+  // leaves exactly one.
   class obr_group;
     int                   slot;
     obr_book              book;
@@ -574,7 +574,38 @@ package obr_model_pkg;
       end
       busy_seen[slot]      = 1'b1;
       busy_rise_edge[slot] = now;
+      settle_races(now, slot);
       confirm_slot(slot, 0, header_edge[slot], now);
+    endfunction
+
+    // The busy bit rises at the claim edge and busy_mask one edge later, so
+    // busy_mask first sampled high at `now` puts the claim at now - 2.
+    // Racing requests transferred before the claim are made before the
+    // rebuild, and the others are held and made after it.
+    function void settle_races(longint now, int slot);
+      obr_group racing;
+      longint   claim;
+      int       early;
+      racing = group[slot];
+      if (racing == null || racing.races == 0) begin
+        return;
+      end
+      claim = now - 2;
+      early = 0;
+      foreach (racing.ops[index]) begin
+        if (racing.ops[index].race && racing.ops[index].edge_number < claim) begin
+          early++;
+        end
+      end
+      if (!racing.viable[early]) begin
+        error(now, $sformatf("slot %0d: updater read data disagree with the claim at edge %0d (%0d of %0d racing requests before it)",
+                             slot, claim, early, racing.races));
+      end
+      foreach (racing.viable[world]) begin
+        racing.viable[world] = world == early;
+      end
+      held_minimum += racing.races - early;
+      held_maximum -= early;
     endfunction
 
     function void busy_fall(longint now, int slot);

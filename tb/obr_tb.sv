@@ -166,6 +166,7 @@ module obr_tb;
   int            consumer_collisions;
   longint        last_write_edge[ALL_WORDS];
   int            probe_transfers;
+  int            upd_withdrawn;
   longint        last_release_edge;
   longint        probe_full_edge;
   bit            probe_on;
@@ -190,6 +191,7 @@ module obr_tb;
     logic [ADDR_BITS-1:0] address;
     logic [WORD_BITS-1:0] data;
     bit                   obey;
+    bit                   racing;
     bit                   release_host;
   } upd_request_t;
 
@@ -389,7 +391,7 @@ module obr_tb;
         for (int slot = 0; slot < SLOTS; slot++) begin
           if (stream_item[free].slots[slot]) begin
             race_slots[slot] = 1'b1;
-            race_tail[slot]  = rng.range(1, 3);
+            race_tail[slot]  = rng.range(0, 1);
             race_start[slot] = cycle;
             race_budget[slot] = rng.range(2, 4);
           end
@@ -488,6 +490,7 @@ module obr_tb;
     request.write        = rng.chance(50);
     request.data         = random_word();
     request.obey         = 1'b1;
+    request.racing       = 1'b0;
     request.release_host = 1'b0;
     if (focus && upd_focus_bank >= 0) begin
       request.address = address_in_bank(upd_focus_bank, slot, side);
@@ -497,11 +500,23 @@ module obr_tb;
     return request;
   endfunction
 
+  // busy_mask launched high at edge B is sampled at B + 1. A request driven
+  // now is transferred at the next edge, and none may be after B + 2.
+  function automatic bit race_closed(int slot);
+    return busy_mask[slot] && busy_rise_at[slot] != NEVER && cycle > busy_rise_at[slot];
+  endfunction
+
   task automatic updater_drive();
     upd_request_t     request;
     logic [SLOTS-1:0] eligible;
     logic [SLOTS-1:0] tail;
     int               slot;
+
+    // a racing request still waiting for upd_ready is withdrawn at B + 2
+    if (upd_pending && upd_current.racing && race_closed(slot_of(upd_current.address))) begin
+      upd_pending = 1'b0;
+      upd_withdrawn++;
+    end
     if (upd_pending) begin
       return;
     end
@@ -515,7 +530,7 @@ module obr_tb;
       end
     end
 
-    // racing bursts from the header until at most three cycles after busy_mask rises
+    // racing bursts from the header until at most B + 2
     if (!upd_pending && race_slots != 0) begin
       eligible = '0;
       tail     = '0;
@@ -538,6 +553,7 @@ module obr_tb;
         request         = random_request(slot, 1'b0);
         request.address = level_address(slot, rng.range(0, 1), rng.range(0, 3));
         request.obey    = 1'b0;
+        request.racing  = 1'b1;
         upd_pending     = 1'b1;
         race_budget[slot]--;
       end
@@ -1012,6 +1028,7 @@ module obr_tb;
     request.address      = address;
     request.data         = data;
     request.obey         = 1'b1;
+    request.racing       = 1'b0;
     request.release_host = 1'b0;
     upd_script.push_back(request);
   endtask
@@ -1022,6 +1039,7 @@ module obr_tb;
     request.address      = address;
     request.data         = '0;
     request.obey         = 1'b1;
+    request.racing       = 1'b0;
     request.release_host = 1'b0;
     upd_script.push_back(request);
   endtask
@@ -1228,6 +1246,7 @@ module obr_tb;
       request.address      = level_address(5, index % 2, index % 8);
       request.data         = random_word();
       request.obey         = 1'b0;
+      request.racing       = 1'b0;
       request.release_host = 1'b0;
       upd_script.push_back(request);
     end
@@ -1292,6 +1311,7 @@ module obr_tb;
         request.address      = address;
         request.data         = random_word();
         request.obey         = 1'b1;
+        request.racing       = 1'b0;
         request.release_host = 1'b0;
         upd_script.push_back(request);
       end
@@ -2335,6 +2355,7 @@ module obr_tb;
       request.address      = target;
       request.data         = random_word();
       request.obey         = 1'b1;
+      request.racing       = 1'b0;
       request.release_host = 1'b1;
       upd_script.push_back(request);
       while (host_hold_open) begin
@@ -2402,6 +2423,7 @@ module obr_tb;
       request.address      = level_address(pick_slot(busy_mask), 0, index);
       request.data         = '0;
       request.obey         = 1'b0;
+      request.racing       = 1'b0;
       request.release_host = 1'b0;
       upd_script.push_back(request);
     end
@@ -2429,6 +2451,7 @@ module obr_tb;
     request.address      = settled;
     request.data         = '0;
     request.obey         = 1'b0;
+    request.racing       = 1'b0;
     request.release_host = 1'b0;
     upd_script.push_back(request);
     exit_reads.push_back(settled);
@@ -2627,6 +2650,7 @@ module obr_tb;
       request.address      = level_address(pick_slot(busy_mask), 0, index);
       request.data         = random_word();
       request.obey         = 1'b0;
+      request.racing       = 1'b0;
       request.release_host = 1'b0;
       upd_script.push_back(request);
     end
@@ -2827,6 +2851,7 @@ module obr_tb;
     consumer_collisions    = 0;
     probe_on               = 1'b0;
     probe_transfers        = 0;
+    upd_withdrawn          = 0;
     last_release_edge      = 0;
     probe_full_edge        = NEVER;
     for (int slot = 0; slot < SLOTS; slot++) begin
