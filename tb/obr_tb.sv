@@ -33,6 +33,19 @@ module obr_tb;
   localparam int     RESET_GRACE   = 4;
   localparam int     CONS_LATENCY  = 7;
 
+  // The header's beat enters an idle decoder, which claims the header at the
+  // next edge, and busy_mask is sampled high two edges after the claim. A
+  // claim held back by requests already on their way would add at most 9
+  // edges, the time a request takes to reach its bank on an idle engine. The
+  // bound is twice the sum.
+  localparam int     CLAIM_BOUND   = 24;
+
+  // snap_ready stays low while a header waits for a lane, and a lane frees
+  // within one book's time of 2 x (DEPTH + 4) edges (Specification, Section
+  // 2.4). The bound is twice that.
+  localparam int     SNAP_BOUND    = 4 * (DEPTH + 4);
+  localparam int     STREAM_SLOT   = 13;
+
   // ==========================================================================
   // Clocks and ports
   // ==========================================================================
@@ -170,6 +183,8 @@ module obr_tb;
   longint        last_release_edge;
   longint        probe_full_edge;
   bit            probe_on;
+  int            snap_wait;
+  int            snap_wait_longest;
 
   // host replay buffer
   obr_item       host_items[$];
@@ -206,6 +221,11 @@ module obr_tb;
   int            race_tail[SLOTS];
   longint        race_start[SLOTS];
   int            race_budget[SLOTS];
+  int            stream_slot;
+  int            stream_gap_low;
+  int            stream_gap_high;
+  longint        stream_next;
+  int            stream_sent;
 
   // consumer
   typedef struct {
@@ -521,8 +541,19 @@ module obr_tb;
       return;
     end
 
+    // steady stream to one slot, paused from B + 3 until its busy bit falls
+    if (!upd_pending && stream_slot >= 0 && cycle + 1 >= stream_next
+        && !race_closed(stream_slot)) begin
+      request        = random_request(stream_slot, 1'b0);
+      request.obey   = 1'b0;
+      request.racing = 1'b1;
+      upd_pending    = 1'b1;
+      stream_next    = cycle + 1 + rng.range(stream_gap_low, stream_gap_high);
+      stream_sent++;
+    end
+
     // scripted requests
-    if (upd_script.size() != 0) begin
+    if (!upd_pending && upd_script.size() != 0) begin
       slot = slot_of(upd_script[0].address);
       if (!upd_script[0].obey || (!busy_mask[slot] && board.pending_count(slot) < 2)) begin
         request = upd_script.pop_front();
@@ -730,6 +761,10 @@ module obr_tb;
 
   task automatic monitor_snapshot();
     bit [REC_BITS-1:0] record;
+    snap_wait = (snap_valid && !snap_ready && !in_core_reset) ? snap_wait + 1 : 0;
+    if (snap_wait > snap_wait_longest) begin
+      snap_wait_longest = snap_wait;
+    end
     if (!(snap_valid && snap_ready)) begin
       return;
     end
@@ -955,7 +990,8 @@ module obr_tb;
   endtask
 
   function automatic bit bench_quiet();
-    return host_idle() && upd_script.size() == 0 && race_slots == '0 && cons_script.size() == 0
+    return host_idle() && upd_script.size() == 0 && race_slots == '0 && stream_slot < 0
+           && cons_script.size() == 0
            && busy_mask == '0 && (upd_random_percent != 0 || (!upd_pending
                                                              && board.outstanding_reads() == 0));
   endfunction
@@ -2383,6 +2419,117 @@ module obr_tb;
   endtask
 
   // ==========================================================================
+  // upd_stream run
+  // ==========================================================================
+  // The updater sends one request to slot 13 at every gap of a few edges.
+  // About 100 edges later a book of slot 13 arrives, then six books of the
+  // next slots. The stream keeps the updater rule, pausing from B + 3 until
+  // the busy bit falls, and the header waits only for the requests
+  // transferred before its claim.
+  task automatic run_upd_stream();
+    int gap_low[6];
+    int gap_high[6];
+    gap_low  = '{5, 3, 4, 6, 8, 1};
+    gap_high = '{5, 3, 4, 6, 8, 7};
+    for (int round = 0; round < 6; round++) begin
+      stream_round(gap_low[round], gap_high[round]);
+    end
+  endtask
+
+  task automatic stream_round(input int gap_low, input int gap_high);
+    obr_book     books[$];
+    string       label;
+    int          errors_before;
+    int          done_before;
+    longint      start;
+    longint      header;
+    logic [31:0] held_before;
+    logic [31:0] held_after;
+
+    label = (gap_low == gap_high) ? $sformatf("a request every %0d edges", gap_low)
+                                  : $sformatf("gaps of %0d to %0d edges", gap_low, gap_high);
+    errors_before = board.errors;
+    books.push_back(make_book(STREAM_SLOT, 10, 10, 500));
+    for (int slot = STREAM_SLOT + 1; slot < STREAM_SLOT + 7; slot++) begin
+      books.push_back(make_book(slot, rng.range(1, DEPTH), rng.range(1, DEPTH), 500));
+    end
+    reg_read(REG_UPD_HELD, held_before);
+    board.held_minimum = 0;
+    board.held_maximum = 0;
+    snap_wait_longest  = 0;
+    done_before        = board.books_completed;
+
+    // stream from edge E, the book of slot 13 at about E + 100
+    start           = cycle + 1;
+    stream_gap_low  = gap_low;
+    stream_gap_high = gap_high;
+    stream_next     = start;
+    stream_sent     = 0;
+    stream_slot     = STREAM_SLOT;
+    cycles(100);
+    host_add_book(books[0]);
+    while (header_at[STREAM_SLOT] == NEVER || header_at[STREAM_SLOT] < start) begin
+      @(posedge core_clk);
+    end
+    header = header_at[STREAM_SLOT];
+    for (int index = 1; index < books.size(); index++) begin
+      host_add_book(books[index]);
+    end
+
+    // claim within the bound, else the stream stops to let the header go
+    while (!(busy_rise_at[STREAM_SLOT] != NEVER && busy_rise_at[STREAM_SLOT] > header)
+           && cycle < header + CLAIM_BOUND) begin
+      @(posedge core_clk);
+    end
+    if (busy_rise_at[STREAM_SLOT] != NEVER && busy_rise_at[STREAM_SLOT] > header) begin
+      $display("NOTE upd_stream: %s, header beat at %0d, busy_mask[%0d] sampled high at %0d, %0d requests sent",
+               label, header, STREAM_SLOT, busy_rise_at[STREAM_SLOT], stream_sent);
+    end else begin
+      fail($sformatf("busy_mask[%0d] still low %0d edges after its header's beat at %0d, with %s (%0d requests sent)",
+                     STREAM_SLOT, CLAIM_BOUND, header, label, stream_sent));
+      stream_slot = -1;
+    end
+
+    // the stream runs on past the seven rebuilds
+    while (board.books_completed - done_before < books.size() && cycle < header + 4000) begin
+      @(posedge core_clk);
+    end
+    if (board.books_completed - done_before < books.size()) begin
+      fail($sformatf("%0d of %0d books rebuilt 4000 edges after the header of slot %0d",
+                     board.books_completed - done_before, books.size(), STREAM_SLOT));
+    end
+    cycles(100);
+    stream_slot = -1;
+    updater_read(level_address(STREAM_SLOT, 0, 0));
+    wait_quiet("upd_stream", 8000);
+
+    // contents, held requests and snapshot flow
+    reg_read(REG_UPD_HELD, held_after);
+    if (int'(held_after - held_before) < board.held_minimum
+        || int'(held_after - held_before) > board.held_maximum) begin
+      fail($sformatf("UPD_HELD rose by %0d, expected %0d to %0d", held_after - held_before,
+                     board.held_minimum, board.held_maximum));
+    end
+    captured.delete();
+    capture_on = 1'b1;
+    sweep(32'h7f << STREAM_SLOT, $sformatf("books rebuilt beside a stream with %s", label));
+    capture_on = 1'b0;
+    for (int index = 1; index < books.size(); index++) begin
+      if (!book_matches(books[index])) begin
+        fail($sformatf("book of slot %0d read back wrong", books[index].slot));
+      end
+    end
+    $display("NOTE upd_stream: %s, %0d requests held, snap_ready low for at most %0d edges in a row",
+             label, held_after - held_before, snap_wait_longest);
+    if (snap_wait_longest > SNAP_BOUND) begin
+      fail($sformatf("snap_ready low for %0d edges in a row with a beat offered, %0d allowed",
+                     snap_wait_longest, SNAP_BOUND));
+    end
+    report_case($sformatf("header of slot %0d claimed beside a stream with %s, seven books rebuilt",
+                          STREAM_SLOT, label), errors_before);
+  endtask
+
+  // ==========================================================================
   // core_reset run
   // ==========================================================================
   task automatic run_core_reset();
@@ -2854,6 +3001,8 @@ module obr_tb;
     upd_withdrawn          = 0;
     last_release_edge      = 0;
     probe_full_edge        = NEVER;
+    snap_wait              = 0;
+    snap_wait_longest      = 0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       busy_rise_at[slot] = NEVER;
       busy_fall_at[slot] = NEVER;
@@ -2883,6 +3032,11 @@ module obr_tb;
     upd_focus_bank      = -1;
     race_headers        = 1'b0;
     race_slots          = '0;
+    stream_slot         = -1;
+    stream_gap_low      = 1;
+    stream_gap_high     = 1;
+    stream_next         = NEVER;
+    stream_sent         = 0;
     cons_random_percent = 0;
     cons_random_slots   = '0;
     cons_poll_bank      = -1;
@@ -2916,6 +3070,7 @@ module obr_tb;
       "prices":      run_prices();
       "host_errors": run_host_errors();
       "upd_race":    run_upd_race();
+      "upd_stream":  run_upd_stream();
       "core_reset":  run_core_reset();
       "reg_reset":   run_reg_reset();
       default:       fail($sformatf("unknown run %s", test_name));
