@@ -45,6 +45,7 @@ module obr_tb;
   // 2.4). The bound is twice that.
   localparam int     SNAP_BOUND    = 4 * (DEPTH + 4);
   localparam int     STREAM_SLOT   = 13;
+  localparam int     BUSY_LIMIT    = 8;
 
   // ==========================================================================
   // Clocks and ports
@@ -185,6 +186,10 @@ module obr_tb;
   bit            probe_on;
   int            snap_wait;
   int            snap_wait_longest;
+  bit            limits_on;
+  int            busy_peak;
+  int            busy_over_edges;
+  int            ready_low_edges;
 
   // host replay buffer
   obr_item       host_items[$];
@@ -226,6 +231,12 @@ module obr_tb;
   int            stream_gap_high;
   longint        stream_next;
   int            stream_sent;
+  logic [SLOTS-1:0] burst_armed;
+  longint        burst_from[SLOTS];
+  int            burst_left[SLOTS];
+  longint        racing_edges[SLOTS][$];
+  longint        upd_offer_edge;
+  longint        upd_wait;
 
   // consumer
   typedef struct {
@@ -279,6 +290,15 @@ module obr_tb;
     end else begin
       $display("CASE %s: FAIL (%0d errors)", name, board.errors - errors_before);
     end
+  endfunction
+
+  function automatic string edge_list(longint edges[$]);
+    string text;
+    text = "";
+    foreach (edges[index]) begin
+      text = {text, $sformatf(" %0d", edges[index])};
+    end
+    return text;
   endfunction
 
   function automatic logic [31:0] random_quantity();
@@ -541,6 +561,24 @@ module obr_tb;
       return;
     end
 
+    // four racing reads from the edge after a header's beat, ending at B + 2
+    for (int index = 0; index < SLOTS && !upd_pending; index++) begin
+      if (burst_left[index] != 0 && cycle + 1 >= burst_from[index]) begin
+        if (race_closed(index)) begin
+          burst_left[index] = 0;
+        end else begin
+          request         = random_request(index, 1'b0);
+          request.write   = 1'b0;
+          request.data    = '0;
+          request.address = level_address(index, rng.range(0, 1), rng.range(0, 3));
+          request.obey    = 1'b0;
+          request.racing  = 1'b1;
+          upd_pending     = 1'b1;
+          burst_left[index]--;
+        end
+      end
+    end
+
     // steady stream to one slot, paused from B + 3 until its busy bit falls
     if (!upd_pending && stream_slot >= 0 && cycle + 1 >= stream_next
         && !race_closed(stream_slot)) begin
@@ -605,13 +643,14 @@ module obr_tb;
     end
 
     if (upd_pending) begin
-      upd_current = request;
-      upd_valid  <= 1'b1;
-      upd_write  <= request.write;
-      upd_addr   <= request.address;
-      upd_wdata  <= request.write ? request.data : '0;
+      upd_current    = request;
+      upd_offer_edge = cycle + 1;
+      upd_valid     <= 1'b1;
+      upd_write     <= request.write;
+      upd_addr      <= request.address;
+      upd_wdata     <= request.write ? request.data : '0;
     end else begin
-      upd_valid  <= 1'b0;
+      upd_valid     <= 1'b0;
     end
   endtask
 
@@ -757,6 +796,18 @@ module obr_tb;
       end
     end
     busy_previous = busy_mask;
+    if (limits_on && !in_core_reset) begin
+      if ($countones(busy_mask) > busy_peak) begin
+        busy_peak = $countones(busy_mask);
+      end
+      if ($countones(busy_mask) > BUSY_LIMIT) begin
+        if (busy_over_edges == 0) begin
+          fail($sformatf("busy_mask %08h shows %0d busy books, at most %0d may be busy",
+                         busy_mask, $countones(busy_mask), BUSY_LIMIT));
+        end
+        busy_over_edges++;
+      end
+    end
   endtask
 
   task automatic monitor_snapshot();
@@ -792,6 +843,11 @@ module obr_tb;
         end else begin
           board.header(cycle, beat_owner[position]);
           header_at[beat_owner[position].slot] = cycle;
+          if (burst_armed[beat_owner[position].slot]) begin
+            burst_armed[beat_owner[position].slot] = 1'b0;
+            burst_from[beat_owner[position].slot]  = cycle + 1;
+            burst_left[beat_owner[position].slot]  = 4;
+          end
         end
       end
     end
@@ -807,6 +863,13 @@ module obr_tb;
         board.updater_response(cycle, upd_raddr, upd_rdata);
         upd_return_edge[int'(upd_raddr)] = cycle;
       end
+    end
+    if (limits_on && !upd_ready && !in_core_reset) begin
+      if (ready_low_edges == 0) begin
+        fail($sformatf("upd_ready low with busy_mask %08h (%0d busy books)", busy_mask,
+                       $countones(busy_mask)));
+      end
+      ready_low_edges++;
     end
     if (upd_valid && !upd_ready && !in_core_reset) begin
       upd_stalled_cycles++;
@@ -836,7 +899,11 @@ module obr_tb;
     end
     upd_transfers++;
     upd_sent_edge[int'(upd_addr)] = cycle;
+    upd_wait    = cycle - upd_offer_edge;
     upd_pending = 1'b0;
+    if (upd_current.racing) begin
+      racing_edges[slot].push_back(cycle);
+    end
     if (upd_current.release_host) begin
       host_hold_open    = 1'b0;
       last_release_edge = cycle;
@@ -991,6 +1058,7 @@ module obr_tb;
 
   function automatic bit bench_quiet();
     return host_idle() && upd_script.size() == 0 && race_slots == '0 && stream_slot < 0
+           && burst_left.sum() == 0
            && cons_script.size() == 0
            && busy_mask == '0 && (upd_random_percent != 0 || (!upd_pending
                                                              && board.outstanding_reads() == 0));
@@ -2530,6 +2598,182 @@ module obr_tb;
   endtask
 
   // ==========================================================================
+  // race_fill run
+  // ==========================================================================
+  // Eight one-level books fill both places of all four lanes, each header
+  // raced by four reads of its slot at the claim edge C and at B, B + 1 and
+  // B + 2. A header's beat enters an idle decoder, which claims it at the
+  // next edge, so the reads follow the beat from the next edge on. With the
+  // 32 racing reads held, reads of idle slots must still be taken at once.
+  // Two more headers then have to wait while eight books are busy.
+  task automatic send_header_beat(input obr_book book);
+    obr_item item;
+    longint  earlier;
+    earlier = header_at[book.slot];
+    item    = new();
+    item.add_record(book.records[0], book);
+    host_items.push_back(item);
+    while (header_at[book.slot] == earlier) begin
+      @(posedge core_clk);
+    end
+    item = new();
+    for (int index = 1; index < book.records.size(); index++) begin
+      item.add_record(book.records[index], book);
+    end
+    host_items.push_back(item);
+  endtask
+
+  function automatic bit answered(logic [ADDR_BITS-1:0] address);
+    return upd_return_edge.exists(int'(address))
+           && upd_return_edge[int'(address)] >= upd_sent_edge[int'(address)];
+  endfunction
+
+  task automatic run_race_fill();
+    obr_book              books[$];
+    obr_book              book;
+    int                   order[10];
+    logic [SLOTS-1:0]     raced;
+    logic [SLOTS-1:0]     idle;
+    logic [ADDR_BITS-1:0] address;
+    logic [31:0]          held_before;
+    logic [31:0]          held_after;
+    int                   errors_before;
+    int                   in_window;
+    int                   idle_reads;
+    int                   eight_busy_reads;
+    longint               latency;
+    longint               slowest;
+    longint               rise;
+    int                   bank;
+
+    order  = '{20, 25, 30, 3, 8, 13, 18, 23, 28, 11};
+    raced  = '0;
+    idle   = '1;
+    foreach (order[index]) begin
+      book = new(order[index], 32'(rng.range(1 << 21, 1 << 30)));
+      book.add_offset(0, rng.range(-500, 500), random_quantity(), random_count());
+      book.build();
+      books.push_back(book);
+      idle[order[index]] = 1'b0;
+      if (index < 2 * LANES) begin
+        raced[order[index]] = 1'b1;
+      end
+    end
+
+    // known words under the racing reads and in the idle slots
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int level = 0; level < 4; level++) begin
+        updater_write(level_address(slot, 0, level), random_word());
+        updater_write(level_address(slot, 1, level), random_word());
+      end
+    end
+    wait_updater_idle();
+    cycles(40);
+    reg_write_word(REG_STATUS, ST_HOLD_FULL);
+    expect_status('0, "STATUS clear before the racing reads");
+    reg_read(REG_UPD_HELD, held_before);
+
+    // eight headers 8 edges apart, each raced, then a ninth and a tenth
+    errors_before       = board.errors;
+    limits_on           = 1'b1;
+    host_double_percent = 100;
+    cons_poll_bank      = 5;
+    cons_random_slots   = idle;
+    for (int index = 0; index < 2 * LANES; index++) begin
+      burst_armed[order[index]] = 1'b1;
+      send_header_beat(books[index]);
+      while (cycle < header_at[order[index]] + 7) begin
+        @(posedge core_clk);
+      end
+    end
+    send_header_beat(books[8]);
+    send_header_beat(books[9]);
+    while (burst_left.sum() != 0 || upd_pending) begin
+      @(posedge core_clk);
+    end
+
+    // reads of idle slots, one at a time, while the first eight books are busy
+    idle_reads       = 0;
+    eight_busy_reads = 0;
+    slowest          = 0;
+    while ((busy_mask & raced) != '0) begin
+      bank    = (cons_poll_bank + rng.range(1, 15)) % 16;
+      address = address_in_bank(bank, pick_slot(idle), rng.range(0, 1));
+      updater_read(address);
+      while (upd_script.size() != 0 || upd_pending) begin
+        @(posedge core_clk);
+      end
+      if ((busy_mask & raced) == raced) begin
+        eight_busy_reads++;
+      end
+      if (upd_wait != 0) begin
+        fail($sformatf("read of idle slot %0d taken %0d edges after it was offered",
+                       slot_of(address), upd_wait));
+      end
+      while (!answered(address) && cycle < upd_sent_edge[int'(address)] + 400) begin
+        @(posedge core_clk);
+      end
+      if (!answered(address)) begin
+        fail($sformatf("read of idle slot %0d sent at %0d not answered within 400 edges",
+                       slot_of(address), upd_sent_edge[int'(address)]));
+        break;
+      end
+      latency = upd_return_edge[int'(address)] - upd_sent_edge[int'(address)];
+      slowest = latency > slowest ? latency : slowest;
+      idle_reads++;
+    end
+    stop_traffic();
+    wait_quiet("race_fill", 8000);
+    limits_on = 1'b0;
+    $display("NOTE race_fill: at most %0d books busy at once, %0d edges with more than %0d, %0d edges with upd_ready low",
+             busy_peak, busy_over_edges, BUSY_LIMIT, ready_low_edges);
+    $display("NOTE race_fill: %0d reads of idle slots, %0d of them with the eight raced books busy, slowest %0d edges, %0d racing reads withdrawn",
+             idle_reads, eight_busy_reads, slowest, upd_withdrawn);
+
+    // four racing reads of each book, from C to B + 2
+    for (int index = 0; index < 2 * LANES; index++) begin
+      rise      = busy_rise_at[order[index]];
+      in_window = 0;
+      foreach (racing_edges[order[index]][transfer]) begin
+        if (racing_edges[order[index]][transfer] >= rise - 2
+            && racing_edges[order[index]][transfer] <= rise + 1) begin
+          in_window++;
+        end
+      end
+      $display("NOTE race_fill: slot %0d, header beat at %0d, claim at %0d, racing reads at%s",
+               order[index], header_at[order[index]], rise - 2,
+               edge_list(racing_edges[order[index]]));
+      if (in_window != 4 || racing_edges[order[index]].size() != 4) begin
+        fail($sformatf("slot %0d: %0d racing reads transferred, %0d of them from C to B + 2 (%0d to %0d), 4 intended",
+                       order[index], racing_edges[order[index]].size(), in_window, rise - 2, rise + 1));
+      end
+    end
+    if (busy_peak < 2 * LANES) begin
+      fail($sformatf("at most %0d books were busy at once, %0d intended", busy_peak, 2 * LANES));
+    end
+    if (eight_busy_reads == 0) begin
+      fail("no read of an idle slot was made while the eight raced books were busy");
+    end
+    reg_read(REG_UPD_HELD, held_after);
+    if (held_after - held_before != 32'(4 * 2 * LANES)) begin
+      fail($sformatf("UPD_HELD rose by %0d, %0d racing reads were sent", held_after - held_before,
+                     4 * 2 * LANES));
+    end
+    expect_status('0, "STATUS.HOLD_FULL clear after 32 racing reads");
+    captured.delete();
+    capture_on = 1'b1;
+    sweep(~idle, "ten books after the racing reads");
+    capture_on = 1'b0;
+    foreach (books[index]) begin
+      if (!book_matches(books[index])) begin
+        fail($sformatf("book of slot %0d read back wrong", books[index].slot));
+      end
+    end
+    report_case("eight books raced over C to B + 2, idle slots taken at once, at most eight busy",
+                errors_before);
+  endtask
+
+  // ==========================================================================
   // core_reset run
   // ==========================================================================
   task automatic run_core_reset();
@@ -3003,6 +3247,12 @@ module obr_tb;
     probe_full_edge        = NEVER;
     snap_wait              = 0;
     snap_wait_longest      = 0;
+    limits_on              = 1'b0;
+    busy_peak              = 0;
+    busy_over_edges        = 0;
+    ready_low_edges        = 0;
+    upd_offer_edge         = 0;
+    upd_wait               = 0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       busy_rise_at[slot] = NEVER;
       busy_fall_at[slot] = NEVER;
@@ -3010,6 +3260,8 @@ module obr_tb;
       race_tail[slot]    = 0;
       race_start[slot]   = NEVER;
       race_budget[slot]  = 0;
+      burst_from[slot]   = NEVER;
+      burst_left[slot]   = 0;
     end
     for (int address = 0; address < ALL_WORDS; address++) begin
       last_write_edge[address] = -100;
@@ -3037,6 +3289,7 @@ module obr_tb;
     stream_gap_high     = 1;
     stream_next         = NEVER;
     stream_sent         = 0;
+    burst_armed         = '0;
     cons_random_percent = 0;
     cons_random_slots   = '0;
     cons_poll_bank      = -1;
@@ -3071,6 +3324,7 @@ module obr_tb;
       "host_errors": run_host_errors();
       "upd_race":    run_upd_race();
       "upd_stream":  run_upd_stream();
+      "race_fill":   run_race_fill();
       "core_reset":  run_core_reset();
       "reg_reset":   run_reg_reset();
       default:       fail($sformatf("unknown run %s", test_name));
