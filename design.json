@@ -45,15 +45,15 @@
       "+test=workload +seed=1",
       "+test=stalls +seed=2",
       "+test=collisions +seed=3",
-      "+test=poll_limit +seed=4",
-      "+test=four_losses +seed=5",
+      "+test=poll_limit,four_losses +seed=4",
       "+test=late_loss +seed=6",
       "+test=lockstep +seed=7",
       "+test=prices +seed=8",
       "+test=host_errors +seed=9",
       "+test=upd_race +seed=10",
-      "+test=core_reset +seed=11",
-      "+test=reg_reset +seed=12"
+      "+test=core_reset,reg_reset +seed=11",
+      "+test=upd_stream +seed=13",
+      "+test=race_fill +seed=14"
     ],
     "timescale": "1ns/1ps"
   },

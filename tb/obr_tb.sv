@@ -3192,40 +3192,10 @@ module obr_tb;
   // ==========================================================================
   // Start, reset and run selection
   // ==========================================================================
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    rng   = new(seed);
-    board = new();
-
-    // inputs idle, both resets asserted
-    core_rst_n  = 1'b0;
-    reg_rst_n   = 1'b0;
-    scan_en     = 1'b0;
-    scan_in     = '0;
-    snap_valid  = 1'b0;
-    snap_data   = '0;
-    reg_req     = 1'b0;
-    reg_write   = 1'b0;
-    reg_addr    = '0;
-    reg_wdata   = '0;
-    upd_valid   = 1'b0;
-    upd_write   = 1'b0;
-    upd_addr    = '0;
-    upd_wdata   = '0;
-    cons_valid  = 1'b0;
-    cons_addr   = '0;
-
-    cycle                  = 0;
-    watchdog_cycles        = 60000;
-    checking               = 1'b0;
-    in_core_reset          = 1'b1;
-    reset_low_edge         = 1;
-    reset_high_edge        = NEVER;
+  // +test= names one run, or several separated by commas. Each run starts from
+  // both resets with a fresh scoreboard, and the k-th of a list (k from 0)
+  // takes the seed plus k, so that it repeats its run alone.
+  function automatic void clear_bench();
     core_exit_time         = 0;
     books_at_exit          = 0;
     busy_previous          = '0;
@@ -3262,6 +3232,7 @@ module obr_tb;
       race_budget[slot]  = 0;
       burst_from[slot]   = NEVER;
       burst_left[slot]   = 0;
+      racing_edges[slot].delete();
     end
     for (int address = 0; address < ALL_WORDS; address++) begin
       last_write_edge[address] = -100;
@@ -3270,6 +3241,17 @@ module obr_tb;
       stream_item[index]   = null;
       stream_cursor[index] = 0;
     end
+    upd_sent_edge.delete();
+    upd_return_edge.delete();
+    captured.delete();
+    sampled_words.delete();
+    lost_books.delete();
+    exit_reads.delete();
+    host_items.delete();
+    upd_script.delete();
+    cons_script.delete();
+    cons_expect.delete();
+
     host_open_limit     = 4;
     host_groups         = 1'b0;
     host_hold_open      = 1'b0;
@@ -3301,18 +3283,22 @@ module obr_tb;
     reg_ack_time        = 0;
     reg_req_previous    = 1'b0;
     reg_ack_previous    = 1'b0;
+  endfunction
 
-    $display("NOTE run %s, seed %0d, DEPTH %0d, core_clk %0.3f ns", test_name, seed, DEPTH,
-             core_period_ns);
-    repeat (6) @(posedge reg_clk);
-    reg_rst_n <= 1'b1;
-    repeat (20) @(posedge core_clk);
-    core_rst_n <= 1'b1;
-    while (!checking) begin
-      @(posedge core_clk);
+  function automatic void split_names(input string text, output string names[$]);
+    int first;
+    names.delete();
+    first = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        names.push_back(text.substr(first, index - 1));
+        first = index + 1;
+      end
     end
+  endfunction
 
-    case (test_name)
+  task automatic select_run(input string name);
+    case (name)
       "workload":    run_workload();
       "stalls":      run_stalls();
       "collisions":  run_collisions();
@@ -3327,9 +3313,11 @@ module obr_tb;
       "race_fill":   run_race_fill();
       "core_reset":  run_core_reset();
       "reg_reset":   run_reg_reset();
-      default:       fail($sformatf("unknown run %s", test_name));
+      default:       fail($sformatf("unknown run %s", name));
     endcase
+  endtask
 
+  task automatic finish_run();
     stop_traffic();
     wait_quiet("end of run", 20000);
     if (board.outstanding_reads() != 0) begin
@@ -3338,8 +3326,83 @@ module obr_tb;
     $display("NOTE %0d updater and %0d consumer reads checked, %0d consumer reads of busy books timed only",
              board.checked_updater, board.checked_consumer, board.unchecked_consumer);
     $display("NOTE %0d books rebuilt, %0d cycles", board.books_completed, cycle);
-    if (board.errors != 0) begin
-      $display("BENCH FAIL (%0d errors)", board.errors);
+  endtask
+
+  initial begin
+    string list;
+    string names[$];
+    int    errors;
+
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    split_names(list, names);
+
+    // inputs idle, both resets asserted
+    core_rst_n  = 1'b0;
+    reg_rst_n   = 1'b0;
+    scan_en     = 1'b0;
+    scan_in     = '0;
+    snap_valid  = 1'b0;
+    snap_data   = '0;
+    reg_req     = 1'b0;
+    reg_write   = 1'b0;
+    reg_addr    = '0;
+    reg_wdata   = '0;
+    upd_valid   = 1'b0;
+    upd_write   = 1'b0;
+    upd_addr    = '0;
+    upd_wdata   = '0;
+    cons_valid  = 1'b0;
+    cons_addr   = '0;
+
+    cycle           = 0;
+    checking        = 1'b0;
+    in_core_reset   = 1'b1;
+    reset_low_edge  = 1;
+    reset_high_edge = NEVER;
+    errors          = 0;
+
+    foreach (names[index]) begin
+      // Both resets again, with the ports idle. The reset monitor takes the
+      // edge that samples core_rst_n low, as for a reset in mid-run.
+      if (index > 0) begin
+        @(posedge core_clk);
+        checking    = 1'b0;
+        snap_valid <= 1'b0;
+        upd_valid  <= 1'b0;
+        cons_valid <= 1'b0;
+        reg_req    <= 1'b0;
+        core_rst_n <= 1'b0;
+        reg_rst_n  <= 1'b0;
+        repeat (2) @(posedge core_clk);
+      end
+
+      test_name       = names[index];
+      rng             = new(seed + index);
+      board           = new();
+      watchdog_cycles = cycle + 60000;
+      clear_bench();
+      $display("NOTE run %s, seed %0d, DEPTH %0d, core_clk %0.3f ns", test_name, seed + index,
+               DEPTH, core_period_ns);
+      repeat (6) @(posedge reg_clk);
+      reg_rst_n <= 1'b1;
+      repeat (20) @(posedge core_clk);
+      core_rst_n <= 1'b1;
+      while (!checking) begin
+        @(posedge core_clk);
+      end
+
+      select_run(test_name);
+      finish_run();
+      errors += board.errors;
+    end
+
+    if (errors != 0) begin
+      $display("BENCH FAIL (%0d errors)", errors);
     end else begin
       $display("BENCH PASS");
     end
