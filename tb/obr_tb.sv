@@ -552,7 +552,7 @@ module obr_tb;
     logic [SLOTS-1:0] tail;
     int               slot;
 
-    // a racing request still waiting for upd_ready is withdrawn at B + 2
+    // a racing request that upd_ready holds past B + 2 is withdrawn
     if (upd_pending && upd_current.racing && race_closed(slot_of(upd_current.address))) begin
       upd_pending = 1'b0;
       upd_withdrawn++;
