@@ -33,6 +33,20 @@ module obr_tb;
   localparam int     RESET_GRACE   = 4;
   localparam int     CONS_LATENCY  = 7;
 
+  // The header's beat enters an idle decoder, which claims the header at the
+  // next edge, and busy_mask is sampled high two edges after the claim. A
+  // claim held back by requests already on their way would add at most 9
+  // edges, the time a request takes to reach its bank on an idle engine. The
+  // bound is twice the sum.
+  localparam int     CLAIM_BOUND   = 24;
+
+  // snap_ready stays low while a header waits for a lane, and a lane frees
+  // within one book's time of 2 x (DEPTH + 4) edges (Specification, Section
+  // 2.4). The bound is twice that.
+  localparam int     SNAP_BOUND    = 4 * (DEPTH + 4);
+  localparam int     STREAM_SLOT   = 13;
+  localparam int     BUSY_LIMIT    = 8;
+
   // ==========================================================================
   // Clocks and ports
   // ==========================================================================
@@ -166,9 +180,16 @@ module obr_tb;
   int            consumer_collisions;
   longint        last_write_edge[ALL_WORDS];
   int            probe_transfers;
+  int            upd_withdrawn;
   longint        last_release_edge;
   longint        probe_full_edge;
   bit            probe_on;
+  int            snap_wait;
+  int            snap_wait_longest;
+  bit            limits_on;
+  int            busy_peak;
+  int            busy_over_edges;
+  int            ready_low_edges;
 
   // host replay buffer
   obr_item       host_items[$];
@@ -190,6 +211,7 @@ module obr_tb;
     logic [ADDR_BITS-1:0] address;
     logic [WORD_BITS-1:0] data;
     bit                   obey;
+    bit                   racing;
     bit                   release_host;
   } upd_request_t;
 
@@ -204,6 +226,17 @@ module obr_tb;
   int            race_tail[SLOTS];
   longint        race_start[SLOTS];
   int            race_budget[SLOTS];
+  int            stream_slot;
+  int            stream_gap_low;
+  int            stream_gap_high;
+  longint        stream_next;
+  int            stream_sent;
+  logic [SLOTS-1:0] burst_armed;
+  longint        burst_from[SLOTS];
+  int            burst_left[SLOTS];
+  longint        racing_edges[SLOTS][$];
+  longint        upd_offer_edge;
+  longint        upd_wait;
 
   // consumer
   typedef struct {
@@ -257,6 +290,15 @@ module obr_tb;
     end else begin
       $display("CASE %s: FAIL (%0d errors)", name, board.errors - errors_before);
     end
+  endfunction
+
+  function automatic string edge_list(longint edges[$]);
+    string text;
+    text = "";
+    foreach (edges[index]) begin
+      text = {text, $sformatf(" %0d", edges[index])};
+    end
+    return text;
   endfunction
 
   function automatic logic [31:0] random_quantity();
@@ -389,7 +431,7 @@ module obr_tb;
         for (int slot = 0; slot < SLOTS; slot++) begin
           if (stream_item[free].slots[slot]) begin
             race_slots[slot] = 1'b1;
-            race_tail[slot]  = rng.range(1, 3);
+            race_tail[slot]  = rng.range(0, 1);
             race_start[slot] = cycle;
             race_budget[slot] = rng.range(2, 4);
           end
@@ -488,6 +530,7 @@ module obr_tb;
     request.write        = rng.chance(50);
     request.data         = random_word();
     request.obey         = 1'b1;
+    request.racing       = 1'b0;
     request.release_host = 1'b0;
     if (focus && upd_focus_bank >= 0) begin
       request.address = address_in_bank(upd_focus_bank, slot, side);
@@ -497,17 +540,58 @@ module obr_tb;
     return request;
   endfunction
 
+  // busy_mask launched high at edge B is sampled at B + 1. A request driven
+  // now is transferred at the next edge, and none may be after B + 2.
+  function automatic bit race_closed(int slot);
+    return busy_mask[slot] && busy_rise_at[slot] != NEVER && cycle > busy_rise_at[slot];
+  endfunction
+
   task automatic updater_drive();
     upd_request_t     request;
     logic [SLOTS-1:0] eligible;
     logic [SLOTS-1:0] tail;
     int               slot;
+
+    // a racing request that upd_ready holds past B + 2 is withdrawn
+    if (upd_pending && upd_current.racing && race_closed(slot_of(upd_current.address))) begin
+      upd_pending = 1'b0;
+      upd_withdrawn++;
+    end
     if (upd_pending) begin
       return;
     end
 
+    // four racing reads from the edge after a header's beat, ending at B + 2
+    for (int index = 0; index < SLOTS && !upd_pending; index++) begin
+      if (burst_left[index] != 0 && cycle + 1 >= burst_from[index]) begin
+        if (race_closed(index)) begin
+          burst_left[index] = 0;
+        end else begin
+          request         = random_request(index, 1'b0);
+          request.write   = 1'b0;
+          request.data    = '0;
+          request.address = level_address(index, rng.range(0, 1), rng.range(0, 3));
+          request.obey    = 1'b0;
+          request.racing  = 1'b1;
+          upd_pending     = 1'b1;
+          burst_left[index]--;
+        end
+      end
+    end
+
+    // steady stream to one slot, paused from B + 3 until its busy bit falls
+    if (!upd_pending && stream_slot >= 0 && cycle + 1 >= stream_next
+        && !race_closed(stream_slot)) begin
+      request        = random_request(stream_slot, 1'b0);
+      request.obey   = 1'b0;
+      request.racing = 1'b1;
+      upd_pending    = 1'b1;
+      stream_next    = cycle + 1 + rng.range(stream_gap_low, stream_gap_high);
+      stream_sent++;
+    end
+
     // scripted requests
-    if (upd_script.size() != 0) begin
+    if (!upd_pending && upd_script.size() != 0) begin
       slot = slot_of(upd_script[0].address);
       if (!upd_script[0].obey || (!busy_mask[slot] && board.pending_count(slot) < 2)) begin
         request = upd_script.pop_front();
@@ -515,7 +599,7 @@ module obr_tb;
       end
     end
 
-    // racing bursts from the header until at most three cycles after busy_mask rises
+    // racing bursts from the header until at most B + 2
     if (!upd_pending && race_slots != 0) begin
       eligible = '0;
       tail     = '0;
@@ -538,6 +622,7 @@ module obr_tb;
         request         = random_request(slot, 1'b0);
         request.address = level_address(slot, rng.range(0, 1), rng.range(0, 3));
         request.obey    = 1'b0;
+        request.racing  = 1'b1;
         upd_pending     = 1'b1;
         race_budget[slot]--;
       end
@@ -558,13 +643,14 @@ module obr_tb;
     end
 
     if (upd_pending) begin
-      upd_current = request;
-      upd_valid  <= 1'b1;
-      upd_write  <= request.write;
-      upd_addr   <= request.address;
-      upd_wdata  <= request.write ? request.data : '0;
+      upd_current    = request;
+      upd_offer_edge = cycle + 1;
+      upd_valid     <= 1'b1;
+      upd_write     <= request.write;
+      upd_addr      <= request.address;
+      upd_wdata     <= request.write ? request.data : '0;
     end else begin
-      upd_valid  <= 1'b0;
+      upd_valid     <= 1'b0;
     end
   endtask
 
@@ -710,10 +796,26 @@ module obr_tb;
       end
     end
     busy_previous = busy_mask;
+    if (limits_on && !in_core_reset) begin
+      if ($countones(busy_mask) > busy_peak) begin
+        busy_peak = $countones(busy_mask);
+      end
+      if ($countones(busy_mask) > BUSY_LIMIT) begin
+        if (busy_over_edges == 0) begin
+          fail($sformatf("busy_mask %08h shows %0d busy books, at most %0d may be busy",
+                         busy_mask, $countones(busy_mask), BUSY_LIMIT));
+        end
+        busy_over_edges++;
+      end
+    end
   endtask
 
   task automatic monitor_snapshot();
     bit [REC_BITS-1:0] record;
+    snap_wait = (snap_valid && !snap_ready && !in_core_reset) ? snap_wait + 1 : 0;
+    if (snap_wait > snap_wait_longest) begin
+      snap_wait_longest = snap_wait;
+    end
     if (!(snap_valid && snap_ready)) begin
       return;
     end
@@ -741,6 +843,11 @@ module obr_tb;
         end else begin
           board.header(cycle, beat_owner[position]);
           header_at[beat_owner[position].slot] = cycle;
+          if (burst_armed[beat_owner[position].slot]) begin
+            burst_armed[beat_owner[position].slot] = 1'b0;
+            burst_from[beat_owner[position].slot]  = cycle + 1;
+            burst_left[beat_owner[position].slot]  = 4;
+          end
         end
       end
     end
@@ -756,6 +863,13 @@ module obr_tb;
         board.updater_response(cycle, upd_raddr, upd_rdata);
         upd_return_edge[int'(upd_raddr)] = cycle;
       end
+    end
+    if (limits_on && !upd_ready && !in_core_reset) begin
+      if (ready_low_edges == 0) begin
+        fail($sformatf("upd_ready low with busy_mask %08h (%0d busy books)", busy_mask,
+                       $countones(busy_mask)));
+      end
+      ready_low_edges++;
     end
     if (upd_valid && !upd_ready && !in_core_reset) begin
       upd_stalled_cycles++;
@@ -785,7 +899,11 @@ module obr_tb;
     end
     upd_transfers++;
     upd_sent_edge[int'(upd_addr)] = cycle;
+    upd_wait    = cycle - upd_offer_edge;
     upd_pending = 1'b0;
+    if (upd_current.racing) begin
+      racing_edges[slot].push_back(cycle);
+    end
     if (upd_current.release_host) begin
       host_hold_open    = 1'b0;
       last_release_edge = cycle;
@@ -939,7 +1057,9 @@ module obr_tb;
   endtask
 
   function automatic bit bench_quiet();
-    return host_idle() && upd_script.size() == 0 && race_slots == '0 && cons_script.size() == 0
+    return host_idle() && upd_script.size() == 0 && race_slots == '0 && stream_slot < 0
+           && burst_left.sum() == 0
+           && cons_script.size() == 0
            && busy_mask == '0 && (upd_random_percent != 0 || (!upd_pending
                                                              && board.outstanding_reads() == 0));
   endfunction
@@ -1012,6 +1132,7 @@ module obr_tb;
     request.address      = address;
     request.data         = data;
     request.obey         = 1'b1;
+    request.racing       = 1'b0;
     request.release_host = 1'b0;
     upd_script.push_back(request);
   endtask
@@ -1022,6 +1143,7 @@ module obr_tb;
     request.address      = address;
     request.data         = '0;
     request.obey         = 1'b1;
+    request.racing       = 1'b0;
     request.release_host = 1'b0;
     upd_script.push_back(request);
   endtask
@@ -1228,6 +1350,7 @@ module obr_tb;
       request.address      = level_address(5, index % 2, index % 8);
       request.data         = random_word();
       request.obey         = 1'b0;
+      request.racing       = 1'b0;
       request.release_host = 1'b0;
       upd_script.push_back(request);
     end
@@ -1292,6 +1415,7 @@ module obr_tb;
         request.address      = address;
         request.data         = random_word();
         request.obey         = 1'b1;
+        request.racing       = 1'b0;
         request.release_host = 1'b0;
         upd_script.push_back(request);
       end
@@ -2335,6 +2459,7 @@ module obr_tb;
       request.address      = target;
       request.data         = random_word();
       request.obey         = 1'b1;
+      request.racing       = 1'b0;
       request.release_host = 1'b1;
       upd_script.push_back(request);
       while (host_hold_open) begin
@@ -2359,6 +2484,293 @@ module obr_tb;
       report_case($sformatf("updater write to %03h just before its header, consumer on bank %0d",
                             target, bank_of_address(target)), errors_before);
     end
+  endtask
+
+  // ==========================================================================
+  // upd_stream run
+  // ==========================================================================
+  // The updater sends one request to slot 13 at every gap of a few edges.
+  // About 100 edges later a book of slot 13 arrives, then six books of the
+  // next slots. The stream keeps the updater rule, pausing from B + 3 until
+  // the busy bit falls, and the header waits only for the requests
+  // transferred before its claim.
+  task automatic run_upd_stream();
+    int gap_low[6];
+    int gap_high[6];
+    gap_low  = '{5, 3, 4, 6, 8, 1};
+    gap_high = '{5, 3, 4, 6, 8, 7};
+    for (int round = 0; round < 6; round++) begin
+      stream_round(gap_low[round], gap_high[round]);
+    end
+  endtask
+
+  task automatic stream_round(input int gap_low, input int gap_high);
+    obr_book     books[$];
+    string       label;
+    int          errors_before;
+    int          done_before;
+    longint      start;
+    longint      header;
+    logic [31:0] held_before;
+    logic [31:0] held_after;
+
+    label = (gap_low == gap_high) ? $sformatf("a request every %0d edges", gap_low)
+                                  : $sformatf("gaps of %0d to %0d edges", gap_low, gap_high);
+    errors_before = board.errors;
+    books.push_back(make_book(STREAM_SLOT, 10, 10, 500));
+    for (int slot = STREAM_SLOT + 1; slot < STREAM_SLOT + 7; slot++) begin
+      books.push_back(make_book(slot, rng.range(1, DEPTH), rng.range(1, DEPTH), 500));
+    end
+    reg_read(REG_UPD_HELD, held_before);
+    board.held_minimum = 0;
+    board.held_maximum = 0;
+    snap_wait_longest  = 0;
+    done_before        = board.books_completed;
+
+    // stream from edge E, the book of slot 13 at about E + 100
+    start           = cycle + 1;
+    stream_gap_low  = gap_low;
+    stream_gap_high = gap_high;
+    stream_next     = start;
+    stream_sent     = 0;
+    stream_slot     = STREAM_SLOT;
+    cycles(100);
+    host_add_book(books[0]);
+    while (header_at[STREAM_SLOT] == NEVER || header_at[STREAM_SLOT] < start) begin
+      @(posedge core_clk);
+    end
+    header = header_at[STREAM_SLOT];
+    for (int index = 1; index < books.size(); index++) begin
+      host_add_book(books[index]);
+    end
+
+    // claim within the bound, else the stream stops to let the header go
+    while (!(busy_rise_at[STREAM_SLOT] != NEVER && busy_rise_at[STREAM_SLOT] > header)
+           && cycle < header + CLAIM_BOUND) begin
+      @(posedge core_clk);
+    end
+    if (busy_rise_at[STREAM_SLOT] != NEVER && busy_rise_at[STREAM_SLOT] > header) begin
+      $display("NOTE upd_stream: %s, header beat at %0d, busy_mask[%0d] sampled high at %0d, %0d requests sent",
+               label, header, STREAM_SLOT, busy_rise_at[STREAM_SLOT], stream_sent);
+    end else begin
+      fail($sformatf("busy_mask[%0d] still low %0d edges after its header's beat at %0d, with %s (%0d requests sent)",
+                     STREAM_SLOT, CLAIM_BOUND, header, label, stream_sent));
+      stream_slot = -1;
+    end
+
+    // the stream runs on past the seven rebuilds
+    while (board.books_completed - done_before < books.size() && cycle < header + 4000) begin
+      @(posedge core_clk);
+    end
+    if (board.books_completed - done_before < books.size()) begin
+      fail($sformatf("%0d of %0d books rebuilt 4000 edges after the header of slot %0d",
+                     board.books_completed - done_before, books.size(), STREAM_SLOT));
+    end
+    cycles(100);
+    stream_slot = -1;
+    updater_read(level_address(STREAM_SLOT, 0, 0));
+    wait_quiet("upd_stream", 8000);
+
+    // contents, held requests and snapshot flow
+    reg_read(REG_UPD_HELD, held_after);
+    if (int'(held_after - held_before) < board.held_minimum
+        || int'(held_after - held_before) > board.held_maximum) begin
+      fail($sformatf("UPD_HELD rose by %0d, expected %0d to %0d", held_after - held_before,
+                     board.held_minimum, board.held_maximum));
+    end
+    captured.delete();
+    capture_on = 1'b1;
+    sweep(32'h7f << STREAM_SLOT, $sformatf("books rebuilt beside a stream with %s", label));
+    capture_on = 1'b0;
+    for (int index = 1; index < books.size(); index++) begin
+      if (!book_matches(books[index])) begin
+        fail($sformatf("book of slot %0d read back wrong", books[index].slot));
+      end
+    end
+    $display("NOTE upd_stream: %s, %0d requests held, snap_ready low for at most %0d edges in a row",
+             label, held_after - held_before, snap_wait_longest);
+    if (snap_wait_longest > SNAP_BOUND) begin
+      fail($sformatf("snap_ready low for %0d edges in a row with a beat offered, %0d allowed",
+                     snap_wait_longest, SNAP_BOUND));
+    end
+    report_case($sformatf("header of slot %0d claimed beside a stream with %s, seven books rebuilt",
+                          STREAM_SLOT, label), errors_before);
+  endtask
+
+  // ==========================================================================
+  // race_fill run
+  // ==========================================================================
+  // Eight one-level books fill both places of all four lanes, each header
+  // raced by four reads of its slot at the claim edge C and at B, B + 1 and
+  // B + 2. A header's beat enters an idle decoder, which claims it at the
+  // next edge, so the reads follow the beat from the next edge on. With the
+  // 32 racing reads held, reads of idle slots must still be taken at once.
+  // Two more headers then have to wait while eight books are busy.
+  task automatic send_header_beat(input obr_book book);
+    obr_item item;
+    longint  earlier;
+    earlier = header_at[book.slot];
+    item    = new();
+    item.add_record(book.records[0], book);
+    host_items.push_back(item);
+    while (header_at[book.slot] == earlier) begin
+      @(posedge core_clk);
+    end
+    item = new();
+    for (int index = 1; index < book.records.size(); index++) begin
+      item.add_record(book.records[index], book);
+    end
+    host_items.push_back(item);
+  endtask
+
+  function automatic bit answered(logic [ADDR_BITS-1:0] address);
+    return upd_return_edge.exists(int'(address))
+           && upd_return_edge[int'(address)] >= upd_sent_edge[int'(address)];
+  endfunction
+
+  task automatic run_race_fill();
+    obr_book              books[$];
+    obr_book              book;
+    int                   order[10];
+    logic [SLOTS-1:0]     raced;
+    logic [SLOTS-1:0]     idle;
+    logic [ADDR_BITS-1:0] address;
+    logic [31:0]          held_before;
+    logic [31:0]          held_after;
+    int                   errors_before;
+    int                   in_window;
+    int                   idle_reads;
+    int                   eight_busy_reads;
+    longint               latency;
+    longint               slowest;
+    longint               rise;
+    int                   bank;
+
+    order  = '{20, 25, 30, 3, 8, 13, 18, 23, 28, 11};
+    raced  = '0;
+    idle   = '1;
+    foreach (order[index]) begin
+      book = new(order[index], 32'(rng.range(1 << 21, 1 << 30)));
+      book.add_offset(0, rng.range(-500, 500), random_quantity(), random_count());
+      book.build();
+      books.push_back(book);
+      idle[order[index]] = 1'b0;
+      if (index < 2 * LANES) begin
+        raced[order[index]] = 1'b1;
+      end
+    end
+
+    // known words under the racing reads and in the idle slots
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int level = 0; level < 4; level++) begin
+        updater_write(level_address(slot, 0, level), random_word());
+        updater_write(level_address(slot, 1, level), random_word());
+      end
+    end
+    wait_updater_idle();
+    cycles(40);
+    reg_write_word(REG_STATUS, ST_HOLD_FULL);
+    expect_status('0, "STATUS clear before the racing reads");
+    reg_read(REG_UPD_HELD, held_before);
+
+    // eight headers 8 edges apart, each raced, then a ninth and a tenth
+    errors_before       = board.errors;
+    limits_on           = 1'b1;
+    host_double_percent = 100;
+    cons_poll_bank      = 5;
+    cons_random_slots   = idle;
+    for (int index = 0; index < 2 * LANES; index++) begin
+      burst_armed[order[index]] = 1'b1;
+      send_header_beat(books[index]);
+      while (cycle < header_at[order[index]] + 7) begin
+        @(posedge core_clk);
+      end
+    end
+    send_header_beat(books[8]);
+    send_header_beat(books[9]);
+    while (burst_left.sum() != 0 || upd_pending) begin
+      @(posedge core_clk);
+    end
+
+    // reads of idle slots, one at a time, while the first eight books are busy
+    idle_reads       = 0;
+    eight_busy_reads = 0;
+    slowest          = 0;
+    while ((busy_mask & raced) != '0) begin
+      bank    = (cons_poll_bank + rng.range(1, 15)) % 16;
+      address = address_in_bank(bank, pick_slot(idle), rng.range(0, 1));
+      updater_read(address);
+      while (upd_script.size() != 0 || upd_pending) begin
+        @(posedge core_clk);
+      end
+      if ((busy_mask & raced) == raced) begin
+        eight_busy_reads++;
+      end
+      if (upd_wait != 0) begin
+        fail($sformatf("read of idle slot %0d taken %0d edges after it was offered",
+                       slot_of(address), upd_wait));
+      end
+      while (!answered(address) && cycle < upd_sent_edge[int'(address)] + 400) begin
+        @(posedge core_clk);
+      end
+      if (!answered(address)) begin
+        fail($sformatf("read of idle slot %0d sent at %0d not answered within 400 edges",
+                       slot_of(address), upd_sent_edge[int'(address)]));
+        break;
+      end
+      latency = upd_return_edge[int'(address)] - upd_sent_edge[int'(address)];
+      slowest = latency > slowest ? latency : slowest;
+      idle_reads++;
+    end
+    stop_traffic();
+    wait_quiet("race_fill", 8000);
+    limits_on = 1'b0;
+    $display("NOTE race_fill: at most %0d books busy at once, %0d edges with more than %0d, %0d edges with upd_ready low",
+             busy_peak, busy_over_edges, BUSY_LIMIT, ready_low_edges);
+    $display("NOTE race_fill: %0d reads of idle slots, %0d of them with the eight raced books busy, slowest %0d edges, %0d racing reads withdrawn",
+             idle_reads, eight_busy_reads, slowest, upd_withdrawn);
+
+    // four racing reads of each book, from C to B + 2
+    for (int index = 0; index < 2 * LANES; index++) begin
+      rise      = busy_rise_at[order[index]];
+      in_window = 0;
+      foreach (racing_edges[order[index]][transfer]) begin
+        if (racing_edges[order[index]][transfer] >= rise - 2
+            && racing_edges[order[index]][transfer] <= rise + 1) begin
+          in_window++;
+        end
+      end
+      $display("NOTE race_fill: slot %0d, header beat at %0d, claim at %0d, racing reads at%s",
+               order[index], header_at[order[index]], rise - 2,
+               edge_list(racing_edges[order[index]]));
+      if (in_window != 4 || racing_edges[order[index]].size() != 4) begin
+        fail($sformatf("slot %0d: %0d racing reads transferred, %0d of them from C to B + 2 (%0d to %0d), 4 intended",
+                       order[index], racing_edges[order[index]].size(), in_window, rise - 2, rise + 1));
+      end
+    end
+    if (busy_peak < 2 * LANES) begin
+      fail($sformatf("at most %0d books were busy at once, %0d intended", busy_peak, 2 * LANES));
+    end
+    if (eight_busy_reads == 0) begin
+      fail("no read of an idle slot was made while the eight raced books were busy");
+    end
+    reg_read(REG_UPD_HELD, held_after);
+    if (held_after - held_before != 32'(4 * 2 * LANES)) begin
+      fail($sformatf("UPD_HELD rose by %0d, %0d racing reads were sent", held_after - held_before,
+                     4 * 2 * LANES));
+    end
+    expect_status('0, "STATUS.HOLD_FULL clear after 32 racing reads");
+    captured.delete();
+    capture_on = 1'b1;
+    sweep(~idle, "ten books after the racing reads");
+    capture_on = 1'b0;
+    foreach (books[index]) begin
+      if (!book_matches(books[index])) begin
+        fail($sformatf("book of slot %0d read back wrong", books[index].slot));
+      end
+    end
+    report_case("eight books raced over C to B + 2, idle slots taken at once, at most eight busy",
+                errors_before);
   endtask
 
   // ==========================================================================
@@ -2402,6 +2814,7 @@ module obr_tb;
       request.address      = level_address(pick_slot(busy_mask), 0, index);
       request.data         = '0;
       request.obey         = 1'b0;
+      request.racing       = 1'b0;
       request.release_host = 1'b0;
       upd_script.push_back(request);
     end
@@ -2429,6 +2842,7 @@ module obr_tb;
     request.address      = settled;
     request.data         = '0;
     request.obey         = 1'b0;
+    request.racing       = 1'b0;
     request.release_host = 1'b0;
     upd_script.push_back(request);
     exit_reads.push_back(settled);
@@ -2627,6 +3041,7 @@ module obr_tb;
       request.address      = level_address(pick_slot(busy_mask), 0, index);
       request.data         = random_word();
       request.obey         = 1'b0;
+      request.racing       = 1'b0;
       request.release_host = 1'b0;
       upd_script.push_back(request);
     end
@@ -2777,15 +3192,154 @@ module obr_tb;
   // ==========================================================================
   // Start, reset and run selection
   // ==========================================================================
+  // +test= names one run, or several separated by commas. Each run starts from
+  // both resets with a fresh scoreboard, and the k-th of a list (k from 0)
+  // takes the seed plus k, so that it repeats its run alone.
+  function automatic void clear_bench();
+    core_exit_time         = 0;
+    books_at_exit          = 0;
+    busy_previous          = '0;
+    first_beat_edge        = NEVER;
+    last_fall_edge         = 0;
+    records_accepted       = 0;
+    beats_accepted         = 0;
+    upd_transfers          = 0;
+    snap_transfers         = 0;
+    first_snap_after_reset = NEVER;
+    first_upd_after_reset  = NEVER;
+    responses_while_held   = 0;
+    upd_stalled_cycles     = 0;
+    consumer_collisions    = 0;
+    probe_on               = 1'b0;
+    probe_transfers        = 0;
+    upd_withdrawn          = 0;
+    last_release_edge      = 0;
+    probe_full_edge        = NEVER;
+    snap_wait              = 0;
+    snap_wait_longest      = 0;
+    limits_on              = 1'b0;
+    busy_peak              = 0;
+    busy_over_edges        = 0;
+    ready_low_edges        = 0;
+    upd_offer_edge         = 0;
+    upd_wait               = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      busy_rise_at[slot] = NEVER;
+      busy_fall_at[slot] = NEVER;
+      header_at[slot]    = NEVER;
+      race_tail[slot]    = 0;
+      race_start[slot]   = NEVER;
+      race_budget[slot]  = 0;
+      burst_from[slot]   = NEVER;
+      burst_left[slot]   = 0;
+      racing_edges[slot].delete();
+    end
+    for (int address = 0; address < ALL_WORDS; address++) begin
+      last_write_edge[address] = -100;
+    end
+    foreach (stream_item[index]) begin
+      stream_item[index]   = null;
+      stream_cursor[index] = 0;
+    end
+    upd_sent_edge.delete();
+    upd_return_edge.delete();
+    captured.delete();
+    sampled_words.delete();
+    lost_books.delete();
+    exit_reads.delete();
+    host_items.delete();
+    upd_script.delete();
+    cons_script.delete();
+    cons_expect.delete();
+
+    host_open_limit     = 4;
+    host_groups         = 1'b0;
+    host_hold_open      = 1'b0;
+    host_gap_percent    = 0;
+    host_idle_percent   = 0;
+    host_double_percent = 0;
+    beat_pending        = 1'b0;
+    host_slots          = '0;
+    upd_pending         = 1'b0;
+    upd_random_percent  = 0;
+    upd_random_slots    = '0;
+    upd_focus_bank      = -1;
+    race_headers        = 1'b0;
+    race_slots          = '0;
+    stream_slot         = -1;
+    stream_gap_low      = 1;
+    stream_gap_high     = 1;
+    stream_next         = NEVER;
+    stream_sent         = 0;
+    burst_armed         = '0;
+    cons_random_percent = 0;
+    cons_random_slots   = '0;
+    cons_poll_bank      = -1;
+    cons_last_bank      = -1;
+    cons_run            = 0;
+    cons_longest_run    = 0;
+    capture_on          = 1'b0;
+    sample_record       = 1'b0;
+    reg_ack_time        = 0;
+    reg_req_previous    = 1'b0;
+    reg_ack_previous    = 1'b0;
+  endfunction
+
+  function automatic void split_names(input string text, output string names[$]);
+    int first;
+    names.delete();
+    first = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        names.push_back(text.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endfunction
+
+  task automatic select_run(input string name);
+    case (name)
+      "workload":    run_workload();
+      "stalls":      run_stalls();
+      "collisions":  run_collisions();
+      "poll_limit":  run_poll_limit();
+      "four_losses": run_four_losses();
+      "late_loss":   run_late_loss();
+      "lockstep":    run_lockstep();
+      "prices":      run_prices();
+      "host_errors": run_host_errors();
+      "upd_race":    run_upd_race();
+      "upd_stream":  run_upd_stream();
+      "race_fill":   run_race_fill();
+      "core_reset":  run_core_reset();
+      "reg_reset":   run_reg_reset();
+      default:       fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
+  task automatic finish_run();
+    stop_traffic();
+    wait_quiet("end of run", 20000);
+    if (board.outstanding_reads() != 0) begin
+      fail($sformatf("%0d updater reads never answered", board.outstanding_reads()));
+    end
+    $display("NOTE %0d updater and %0d consumer reads checked, %0d consumer reads of busy books timed only",
+             board.checked_updater, board.checked_consumer, board.unchecked_consumer);
+    $display("NOTE %0d books rebuilt, %0d cycles", board.books_completed, cycle);
+  endtask
+
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    string list;
+    string names[$];
+    int    errors;
+
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    rng   = new(seed);
-    board = new();
+    split_names(list, names);
 
     // inputs idle, both resets asserted
     core_rst_n  = 1'b0;
@@ -2805,107 +3359,50 @@ module obr_tb;
     cons_valid  = 1'b0;
     cons_addr   = '0;
 
-    cycle                  = 0;
-    watchdog_cycles        = 60000;
-    checking               = 1'b0;
-    in_core_reset          = 1'b1;
-    reset_low_edge         = 1;
-    reset_high_edge        = NEVER;
-    core_exit_time         = 0;
-    books_at_exit          = 0;
-    busy_previous          = '0;
-    first_beat_edge        = NEVER;
-    last_fall_edge         = 0;
-    records_accepted       = 0;
-    beats_accepted         = 0;
-    upd_transfers          = 0;
-    snap_transfers         = 0;
-    first_snap_after_reset = NEVER;
-    first_upd_after_reset  = NEVER;
-    responses_while_held   = 0;
-    upd_stalled_cycles     = 0;
-    consumer_collisions    = 0;
-    probe_on               = 1'b0;
-    probe_transfers        = 0;
-    last_release_edge      = 0;
-    probe_full_edge        = NEVER;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      busy_rise_at[slot] = NEVER;
-      busy_fall_at[slot] = NEVER;
-      header_at[slot]    = NEVER;
-      race_tail[slot]    = 0;
-      race_start[slot]   = NEVER;
-      race_budget[slot]  = 0;
-    end
-    for (int address = 0; address < ALL_WORDS; address++) begin
-      last_write_edge[address] = -100;
-    end
-    foreach (stream_item[index]) begin
-      stream_item[index]   = null;
-      stream_cursor[index] = 0;
-    end
-    host_open_limit     = 4;
-    host_groups         = 1'b0;
-    host_hold_open      = 1'b0;
-    host_gap_percent    = 0;
-    host_idle_percent   = 0;
-    host_double_percent = 0;
-    beat_pending        = 1'b0;
-    host_slots          = '0;
-    upd_pending         = 1'b0;
-    upd_random_percent  = 0;
-    upd_random_slots    = '0;
-    upd_focus_bank      = -1;
-    race_headers        = 1'b0;
-    race_slots          = '0;
-    cons_random_percent = 0;
-    cons_random_slots   = '0;
-    cons_poll_bank      = -1;
-    cons_last_bank      = -1;
-    cons_run            = 0;
-    cons_longest_run    = 0;
-    capture_on          = 1'b0;
-    sample_record       = 1'b0;
-    reg_ack_time        = 0;
-    reg_req_previous    = 1'b0;
-    reg_ack_previous    = 1'b0;
+    cycle           = 0;
+    checking        = 1'b0;
+    in_core_reset   = 1'b1;
+    reset_low_edge  = 1;
+    reset_high_edge = NEVER;
+    errors          = 0;
 
-    $display("NOTE run %s, seed %0d, DEPTH %0d, core_clk %0.3f ns", test_name, seed, DEPTH,
-             core_period_ns);
-    repeat (6) @(posedge reg_clk);
-    reg_rst_n <= 1'b1;
-    repeat (20) @(posedge core_clk);
-    core_rst_n <= 1'b1;
-    while (!checking) begin
-      @(posedge core_clk);
+    foreach (names[index]) begin
+      // Both resets again, with the ports idle. The reset monitor takes the
+      // edge that samples core_rst_n low, as for a reset in mid-run.
+      if (index > 0) begin
+        @(posedge core_clk);
+        checking    = 1'b0;
+        snap_valid <= 1'b0;
+        upd_valid  <= 1'b0;
+        cons_valid <= 1'b0;
+        reg_req    <= 1'b0;
+        core_rst_n <= 1'b0;
+        reg_rst_n  <= 1'b0;
+        repeat (2) @(posedge core_clk);
+      end
+
+      test_name       = names[index];
+      rng             = new(seed + index);
+      board           = new();
+      watchdog_cycles = cycle + 60000;
+      clear_bench();
+      $display("NOTE run %s, seed %0d, DEPTH %0d, core_clk %0.3f ns", test_name, seed + index,
+               DEPTH, core_period_ns);
+      repeat (6) @(posedge reg_clk);
+      reg_rst_n <= 1'b1;
+      repeat (20) @(posedge core_clk);
+      core_rst_n <= 1'b1;
+      while (!checking) begin
+        @(posedge core_clk);
+      end
+
+      select_run(test_name);
+      finish_run();
+      errors += board.errors;
     end
 
-    case (test_name)
-      "workload":    run_workload();
-      "stalls":      run_stalls();
-      "collisions":  run_collisions();
-      "poll_limit":  run_poll_limit();
-      "four_losses": run_four_losses();
-      "late_loss":   run_late_loss();
-      "lockstep":    run_lockstep();
-      "prices":      run_prices();
-      "host_errors": run_host_errors();
-      "upd_race":    run_upd_race();
-      "core_reset":  run_core_reset();
-      "reg_reset":   run_reg_reset();
-      default:       fail($sformatf("unknown run %s", test_name));
-    endcase
-
-    stop_traffic();
-    wait_quiet("end of run", 20000);
-    if (board.outstanding_reads() != 0) begin
-      fail($sformatf("%0d updater reads never answered", board.outstanding_reads()));
-    end
-    $display("NOTE %0d updater and %0d consumer reads checked, %0d consumer reads of busy books timed only",
-             board.checked_updater, board.checked_consumer, board.unchecked_consumer);
-    $display("NOTE %0d books rebuilt, %0d cycles", board.books_completed, cycle);
-    if (board.errors != 0) begin
-      $display("BENCH FAIL (%0d errors)", board.errors);
+    if (errors != 0) begin
+      $display("BENCH FAIL (%0d errors)", errors);
     end else begin
       $display("BENCH PASS");
     end
