@@ -19,9 +19,8 @@ Later work that changes the architecture is reviewed the same way.
 
 A serious fault hangs the engine, loses or corrupts data, or misses a target.
 A moderate fault puts a later step at risk without failing A0. Bench runs are
-named by ``+test=NAME``. All twelve runs pass at ``DEPTH`` 32 in the sign-off
-bench check, as recorded in the README's results table, and they also passed
-at 64. Murphi runs are named as in ``formal/Makefile``, and their outcomes
+named by ``+test=NAME``. The runs pass at ``DEPTH`` 32 in the sign-off bench
+check, as recorded in the README's results table. Murphi runs are named as in ``formal/Makefile``, and their outcomes
 are given in Order-Book Rebuild Engine: Bank Protocol Models, Section 4. A run
 or check that is not yet written or not yet passing is marked as still open.
 
@@ -183,23 +182,28 @@ Interfaces.
      - An updater write that passed the stall before its slot's header can
        land after the rebuilt level and overwrite it.
      - serious
-     - The header waits while an updater request for its slot has been
-       transferred at the updater port and has not reached its bank, held
-       requests included. The bank reports each arrival on ``upd_done``.
-       Counting from the stall, as first planned, left two windows.
+     - The header waits while an updater request for its slot transferred
+       before its claim edge has not reached its bank, held requests
+       included. The bank reports each arrival on ``upd_done``. Counting from
+       the stall, as first planned, left two windows. Requests after the claim
+       are held as later, so a steady stream cannot renew the wait.
      - ``upd_race``, a write one cycle before its slot's header.
        ``messages_header`` and ``pipeline_header`` find the overwrite without
        a header wait, and the ``_stall_pass`` and ``_stall_input`` runs of
-       both models find the two windows of the stall count. A bench case for
+       both models find the two windows of the stall count. ``upd_stream``
+       sends a request to the header's slot every 1 to 8 edges. A bench case for
        a write in the last cycle before its slot's busy bit falls, followed
        at once by a header, is still open.
    * - S4
      - A four-entry hold buffer fills with requests racing several headers,
        ``upd_ready`` falls, and updates for idle books stop.
      - serious
-     - The hold buffer has 32 entries, for eight busy books with four requests
-       each in the busy-mask round trip.
-     - ``stalls`` with races on several books and a full hold buffer.
+     - The hold buffer has 35 places, for eight busy books with four racing
+       requests each and an idle slot's requests in the two port registers. No
+       header is claimed while eight slots are busy, since a lane could hold a
+       third busy book.
+     - ``stalls`` with races on several books and a full hold buffer;
+       ``race_fill`` with eight books raced over the widest window.
    * - S5
      - A tied updater-priority input is a constant to synthesis, so the A1
        arbiter paths are absent in A0 and untimed. With placement frozen, the

@@ -132,9 +132,10 @@ keeps ``DEPTH`` = 32 levels a side, so a read of levels 32 to 63 returns zero.
 8 Updater
 =========
 
-The updater is expected to read ``busy_mask`` and stop issuing requests for a
-slot within four cycles of the rise of its bit. Requests that race a rising
-bit are held inside and made after the rebuild, in order. The bank takes at
+The updater is expected to read ``busy_mask`` and send no request for a slot
+from the third edge after the edge that launches its bit high (Interfaces,
+Section 7). Requests that race a rising bit are held inside and made after the
+rebuild, in order. The bank takes at
 most one updater request every two cycles, and far fewer while a rebuild keeps
 the request's bank busy. If the updater keeps the rule and stays within that
 rate, ``upd_ready`` falls only in reset or when ``CONTROL.UPD_ENABLE`` is

@@ -122,18 +122,25 @@ so the consecutive levels of a side lie in 16 different banks.
 6 Rebuild and busy mask
 =======================
 
-A book's busy bit rises at the edge at which its header is taken from the
-decoder by a lane, and falls when every level word of the book (2 x ``DEPTH``
-words) is in the banks. ``busy_mask`` is launched one edge after the busy bit
-changes. The header of a book waits at the decoder while
+A header is claimed at edge *C* when it is the first pending record of its
+beat and, in the cycle before *C*,
 
-* the book's busy bit is set,
-* an updater request for the book's slot has been transferred at the updater
-  port and has not yet reached its bank, held requests included,
-* no lane can take a header. A lane holds at most two books.
+* its slot has no open book and its busy bit is clear,
+* no request for the slot that was held for its busy bit is still waiting,
+* fewer than eight slots are busy or hold such requests,
+* a lane can take it. A lane holds at most two books.
 
-A request transferred at the edge at which the header is taken counts as later
-than the header. It is held and made after the rebuild.
+The book's busy bit rises at *C* and falls when every level word of the book
+(2 x ``DEPTH`` words) is in the banks. ``busy_mask`` is launched one edge after
+the busy bit changes, so its bit is launched high at edge *B* = *C* + 1 and
+first sampled high at *B* + 1. At most eight books are busy at once.
+
+An updater request for the slot transferred at or before *C* - 1 is earlier than
+the header, and one transferred at *C* or later is later. The claimed header is
+taken by the lowest-numbered free lane at the first edge at which every earlier
+request for its slot is in its bank, held requests included. Later requests
+never extend this wait, and with no earlier request outstanding the header is
+taken at *C*. Later requests are held and made after the rebuild.
 
 A header that would otherwise wait for ever is handled as follows. These
 cases violate the record rules of Section 3, set a sticky status bit, and
@@ -160,16 +167,17 @@ stores ``upd_wdata`` at ``upd_addr``. A read returns the word with
 ``upd_rvalid`` high, its address on ``upd_raddr`` and the data on
 ``upd_rdata``, for exactly one cycle and with no back-pressure.
 
-A request for a slot whose busy bit is set is moved into a 32-entry hold
-buffer, and requests for other slots pass it. A request for a slot that has a
-held request is held too, so requests to one slot complete in order. Held
-requests of a slot go on in order once its busy bit falls. A request that is
-not held but cannot go on in the cycle in which it is decided, because the
-bank's updater stop is low, the engine's eight-entry record of requests on
-their way to the banks is full, or a held request leaves in that cycle, waits
-in the same buffer behind the older requests of its slot. The 32 entries
-include the two request registers at the port. ``upd_ready`` is low only while
-the hold buffer is full, while the engine is in reset, or while
+A request for a slot whose busy bit is set is moved into the hold buffer, and
+requests for other slots pass it. A request for a slot that has a held request
+is held too, so requests to one slot complete in order. A request that is not
+held but cannot go on in the cycle in which it is decided, because the bank's
+updater stop is low, the engine's eight-entry record of requests on their way
+to the banks is full, or a held request leaves in that cycle, waits in the same
+buffer behind the older requests of its slot. Such a request is earlier than
+any header claimed after it and may leave while its slot is busy. A request
+held for a busy slot leaves in order once the busy bit falls. The hold buffer
+has 35 places, counting the two request registers at the port. ``upd_ready`` is
+low only while the hold buffer is full, while the engine is in reset, or while
 ``CONTROL.UPD_ENABLE`` is low.
 
 The bank takes at most one updater request every two cycles. In revision A0
@@ -178,9 +186,12 @@ keeps a request's bank busy the rate is far lower (the testbench saw about one
 request every ten cycles under full rebuild load). An updater that sends
 faster than that fills the hold buffer, and ``upd_ready`` then falls.
 
-The updater is expected to stop issuing requests for a slot within four cycles
-of the rise of its bit on ``busy_mask``. With eight books busy, the requests
-that race the busy bits then never fill the hold buffer on their own.
+A request for a slot may be transferred up to edge *B* + 2, where *B* is the
+edge that launches the slot's bit high on ``busy_mask``, and none from *B* + 3
+until the bit falls. A newly busy book therefore gets at most four racing
+requests (at *B* - 1 to *B* + 2). With eight books busy, their 32 racing
+requests leave three places, so a request for an idle slot is still taken.
+An updater that keeps this rule may lower ``upd_valid`` without a transfer.
 
 Requests to different slots can complete out of order. Reads and writes to
 one slot complete in the order in which they were transferred.
@@ -224,11 +235,11 @@ following table.
      - The word the bank holds at the time, old, rebuilt or empty
    * - Updater request for a busy slot
      - Held, then made after the rebuild in transfer order
-   * - Updater request transferred before a header of its slot
+   * - Updater request transferred before the edge *C* at which a header
+       of its slot is claimed
      - The header waits until the request is in its bank, held requests
        included
-   * - Updater request transferred at the edge at which a header of its
-       slot is taken
+   * - Updater request transferred at *C* or later
      - The request counts as later. It is held and made after the rebuild.
    * - Two updater requests to one slot
      - Made in transfer order

@@ -105,10 +105,13 @@ has no open book, holds a credit and its registered ``rec_ready`` is high.
      - Dropped, and ``STATUS.ORPHAN`` is set.
    * - Header
      - Acts only as the first pending record of its beat, and no record behind
-       it moves in that cycle. It is taken when its slot has no open book, its
-       busy bit is clear, no updater request for the slot is outstanding
-       (Section 2.2) and a lane is free. The lowest-numbered free lane takes
-       it, and the busy bit rises at the edge at which it is taken.
+       it moves in that cycle. It is claimed when its slot has no open book,
+       its busy bit is clear, the slot holds no request that was held for its
+       busy bit, fewer than eight slots are busy or hold such requests, and a
+       lane is free. The busy bit rises at the claim edge *C*. The header is
+       taken once no updater request for the slot transferred before *C* is
+       outstanding (Section 2.2), by the lowest-numbered free lane, and at *C*
+       itself when none is.
    * - Credits
      - Each lane starts with two. A header spends one, and each
        ``book_freed`` pulse of the lane returns one, so a lane holds at most
@@ -149,22 +152,33 @@ The hold buffer is built as given in the following table.
 ==============  ===========================================================================
 Part            Contents
 ==============  ===========================================================================
-Entries         32 requests of 77 bits (write, address, data), each with its rank among
-                the held requests of its slot and a head flag for rank 0. The next free
-                entry is chosen a cycle ahead.
+Entries         33 requests of 77 bits (write, address, data), each with its rank among
+                the held requests of its slot, a head flag for rank 0 and a late flag
+                for a request that saw its slot busy. The next free entry is chosen a
+                cycle ahead.
 Slot counts     A count of held requests for each slot, with flags for a count of one and
-                of more than zero
+                of more than zero, and flags for an early head and for any late entry
 Release stage   One register holding the slot chosen for the next release
-Capacity        32 requests, counting the port and stall registers ahead of the buffer
+Capacity        35 requests, counting the port and stall registers ahead of the buffer
 ==============  ===========================================================================
 
 Held requests leave in transfer order within a slot, one a cycle and ahead of
-any new request. Slots whose busy bit is clear take turns in round robin, and
-a slot that has just released sits out one cycle, because its next head is
-known only after the previous one has left. Release starts in the cycle after
-the busy bit falls. The 32 entries cover eight busy books (two in each lane)
-with four racing requests each, which is what an updater that keeps the
-four-cycle rule of Interfaces, Section 7 can send before it sees a busy bit.
+any new request. Slots whose head may leave take turns in round robin, and a
+slot that has just released sits out one cycle, because its next head is
+known only after the previous one has left. A late head leaves from the cycle
+after its busy bit falls. An early head, held only because the bank could not
+take it, may leave while its slot is busy, since a claimed header waits for it.
+
+The decoder claims no header while eight slots are busy or hold late requests.
+A book stays busy after its lane's ``book_freed`` pulse until its last words
+are in the banks, so without this bound a lane could hold a third busy book
+(twelve busy bits were seen at once under bank contention). The bound is a
+registered flag built from registers only, which counts a claim at its edge
+and a falling slot until the edge after it falls. An updater that keeps the
+rule of Interfaces, Section 7 sends at most four racing requests to a newly
+busy slot (edges *C* to *C* + 3). Eight books then hold at most 32 late
+requests, and with an idle slot's requests in the port and stall registers
+the 35 places leave one more transfer, so ``upd_ready`` stays high.
 
 A request that has left the stall is tracked in an eight-entry in-flight queue
 in request order. The bank reports requests on ``upd_done`` in the order in
@@ -172,12 +186,14 @@ which it takes them, and each pulse retires the oldest entry. Eight entries
 cover the bank's five-entry queue, the registers on both sides and the return
 of the done pulse.
 
-A header waits while an updater request for its slot has been transferred at
-the updater port and has not reached its bank. The request may be in the port
-register, the stall register, the hold buffer, the output register or the
-in-flight queue, so held requests count. A request transferred at the edge at
-which the header is taken counts as later than the header. Its stall decision
-sees the busy bit set, so it is held and made after the rebuild. Counting from
+A claimed header waits while an updater request for its slot transferred
+before the claim edge *C* has not reached its bank. The request may be in the
+port register, the stall register, the hold buffer, the output register or
+the in-flight queue, so early held requests count. A request transferred at
+*C* or later is late. Its stall decision sees the busy bit set, so it is held
+and made after the rebuild, and it never extends the wait. The wait is
+therefore bounded, while a wait on every request of the slot was renewed by
+each new request of a steady updater stream and never ended. Counting from
 the stall instead of the port leaves two windows in which an older write lands
 on a rebuilt level (Bank Protocol Models, Section 5.5).
 
@@ -1115,8 +1131,10 @@ The reference model is the bench's scoreboard. For each book it predicts the
 sorted sides and the bank contents after the rebuild, and it predicts the
 updater's and the consumer's read data. The self-checking top bench is written
 from this specification and the interface document by someone other than the
-RTL's author. Its runs are selected by ``+test=NAME``, take at most 40 s in
-total, and are given in the following table.
+RTL's author. Its runs are selected by ``+test=NAME``, where a list of names
+separated by commas runs each in turn from both resets. They take at most 40 s
+in total and are given in the following table. Every run also checks that at
+most eight books are busy at once.
 
 ===============  ==========================================================================
 Run              Checks
@@ -1141,6 +1159,10 @@ Run              Checks
                  book, restart of an open book, and the ``STATUS`` bits
 ``upd_race``     An updater write transferred just before its slot's header lands before
                  the rebuilt level
+``upd_stream``   A header whose slot gets an updater request every 1 to 8 edges is claimed
+                 within 24 edges, and six books behind it follow
+``race_fill``    Eight busy books, each raced from *C* to *C* + 3, leave ``upd_ready`` high
+                 for requests to idle slots, and a ninth and tenth header wait
 ``core_reset``   Core reset alone in mid-traffic, bank contents kept, access at the first
                  edge after it ends
 ``reg_reset``    Register reset alone in mid-handshake, access at the first edge after it
