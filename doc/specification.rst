@@ -152,7 +152,7 @@ The hold buffer is built as given in the following table.
 ==============  ===========================================================================
 Part            Contents
 ==============  ===========================================================================
-Entries         33 requests of 77 bits (write, address, data), each with its rank among
+Entries         35 requests of 77 bits (write, address, data), each with its rank among
                 the held requests of its slot, a head flag for rank 0 and a late flag
                 for a request that saw its slot busy. The next free entry is chosen a
                 cycle ahead.
