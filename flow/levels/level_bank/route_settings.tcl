@@ -26,10 +26,3 @@ set global_route_iterations    30
 # 92 um, beside the pins of bank 6 and over bank 14 (level_bank-15). So few
 # are carried into repair, whose final reroute must clear them.
 set first_route_overflow 25
-
-# The routed bank missed the 320 ps slew limit at SS on 1,425 pins
-# (level_bank-20) and 1,305 after its threshold-only ECO (level_bank-22),
-# with repair_design run on the global route's parasitics. Its crossbar
-# wires come out longer than estimated, so repair keeps headroom.
-set repair_slew_margin 20
-set repair_cap_margin  20
