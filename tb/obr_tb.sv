@@ -237,6 +237,7 @@ module obr_tb;
   longint        racing_edges[SLOTS][$];
   longint        upd_offer_edge;
   longint        upd_wait;
+  logic [ADDR_BITS-1:0] fence_address[int];
 
   // consumer
   typedef struct {
@@ -889,6 +890,7 @@ module obr_tb;
       board.updater_request(cycle, upd_write, upd_addr, upd_wdata, busy_mask[slot]);
       if (upd_write) begin
         last_write_edge[upd_addr] = cycle;
+        fence_address[slot]       = upd_addr;
       end
     end
     if (first_upd_after_reset == NEVER) begin
@@ -1097,6 +1099,17 @@ module obr_tb;
       @(posedge core_clk);
       waited++;
     end
+  endtask
+
+  // A read of the last word written in each slot. Requests to one slot
+  // complete in order, so once the reads return, every earlier write is in its
+  // bank and no request of the updater is left in the engine.
+  task automatic updater_fence();
+    foreach (fence_address[slot]) begin
+      updater_read(fence_address[slot]);
+    end
+    fence_address.delete();
+    wait_updater_idle();
   endtask
 
   // Read every word of the slots back through the consumer port
@@ -1742,15 +1755,29 @@ module obr_tb;
 
   // An updater read on an idle engine, then behind four consumer reads of
   // its bank. The read sent at edge t meets the arbitration together with a
-  // consumer read sampled at edge t + lead.
+  // consumer read sampled at edge t + lead. Writes of earlier traffic can
+  // still be held or on their way after the last read has returned, and a
+  // read timed behind them is not alone, so they are fenced first.
   task automatic time_updater_read(input logic [ADDR_BITS-1:0] address,
                                    input logic [ADDR_BITS-1:0] blocker, output longint latency,
                                    output longint lead);
     longint start;
     longint blocked;
+    longint again;
+    updater_fence();
+
+    // alone, twice
     updater_read(address);
     wait_updater_idle();
     latency = upd_return_edge[int'(address)] - upd_sent_edge[int'(address)];
+    updater_read(address);
+    wait_updater_idle();
+    again = upd_return_edge[int'(address)] - upd_sent_edge[int'(address)];
+    if (again != latency) begin
+      fail($sformatf("an updater read on an idle engine took %0d cycles, then %0d", latency, again));
+    end
+
+    // behind four consumer reads
     lead    = NEVER;
     for (int early = 8; early >= -2 && lead == NEVER; early--) begin
       start = cycle + 40;
@@ -3243,6 +3270,7 @@ module obr_tb;
     end
     upd_sent_edge.delete();
     upd_return_edge.delete();
+    fence_address.delete();
     captured.delete();
     sampled_words.delete();
     lost_books.delete();
