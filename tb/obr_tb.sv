@@ -186,7 +186,7 @@ module obr_tb;
   bit            probe_on;
   int            snap_wait;
   int            snap_wait_longest;
-  bit            limits_on;
+  bit            ready_limit_on;
   int            busy_peak;
   int            busy_over_edges;
   int            ready_low_edges;
@@ -797,17 +797,17 @@ module obr_tb;
       end
     end
     busy_previous = busy_mask;
-    if (limits_on && !in_core_reset) begin
-      if ($countones(busy_mask) > busy_peak) begin
-        busy_peak = $countones(busy_mask);
+
+    // eight busy books at most, in every run
+    if ($countones(busy_mask) > busy_peak) begin
+      busy_peak = $countones(busy_mask);
+    end
+    if ($countones(busy_mask) > BUSY_LIMIT) begin
+      if (busy_over_edges == 0) begin
+        fail($sformatf("busy_mask %08h shows %0d busy books, at most %0d may be busy",
+                       busy_mask, $countones(busy_mask), BUSY_LIMIT));
       end
-      if ($countones(busy_mask) > BUSY_LIMIT) begin
-        if (busy_over_edges == 0) begin
-          fail($sformatf("busy_mask %08h shows %0d busy books, at most %0d may be busy",
-                         busy_mask, $countones(busy_mask), BUSY_LIMIT));
-        end
-        busy_over_edges++;
-      end
+      busy_over_edges++;
     end
   endtask
 
@@ -865,7 +865,7 @@ module obr_tb;
         upd_return_edge[int'(upd_raddr)] = cycle;
       end
     end
-    if (limits_on && !upd_ready && !in_core_reset) begin
+    if (ready_limit_on && !upd_ready && !in_core_reset) begin
       if (ready_low_edges == 0) begin
         fail($sformatf("upd_ready low with busy_mask %08h (%0d busy books)", busy_mask,
                        $countones(busy_mask)));
@@ -2702,7 +2702,7 @@ module obr_tb;
 
     // eight headers 8 edges apart, each raced, then a ninth and a tenth
     errors_before       = board.errors;
-    limits_on           = 1'b1;
+    ready_limit_on      = 1'b1;
     host_double_percent = 100;
     cons_poll_bank      = 5;
     cons_random_slots   = idle;
@@ -2751,7 +2751,7 @@ module obr_tb;
     end
     stop_traffic();
     wait_quiet("race_fill", 8000);
-    limits_on = 1'b0;
+    ready_limit_on = 1'b0;
     $display("NOTE race_fill: at most %0d books busy at once, %0d edges with more than %0d, %0d edges with upd_ready low",
              busy_peak, busy_over_edges, BUSY_LIMIT, ready_low_edges);
     $display("NOTE race_fill: %0d reads of idle slots, %0d of them with the eight raced books busy, slowest %0d edges, %0d racing reads withdrawn",
@@ -3244,7 +3244,7 @@ module obr_tb;
     probe_full_edge        = NEVER;
     snap_wait              = 0;
     snap_wait_longest      = 0;
-    limits_on              = 1'b0;
+    ready_limit_on         = 1'b0;
     busy_peak              = 0;
     busy_over_edges        = 0;
     ready_low_edges        = 0;
@@ -3354,6 +3354,8 @@ module obr_tb;
     $display("NOTE %0d updater and %0d consumer reads checked, %0d consumer reads of busy books timed only",
              board.checked_updater, board.checked_consumer, board.unchecked_consumer);
     $display("NOTE %0d books rebuilt, %0d cycles", board.books_completed, cycle);
+    $display("NOTE at most %0d books busy at once, %0d edges with more than %0d", busy_peak,
+             busy_over_edges, BUSY_LIMIT);
   endtask
 
   initial begin
