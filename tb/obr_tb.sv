@@ -186,7 +186,7 @@ module obr_tb;
   bit            probe_on;
   int            snap_wait;
   int            snap_wait_longest;
-  bit            limits_on;
+  bit            ready_limit_on;
   int            busy_peak;
   int            busy_over_edges;
   int            ready_low_edges;
@@ -237,6 +237,7 @@ module obr_tb;
   longint        racing_edges[SLOTS][$];
   longint        upd_offer_edge;
   longint        upd_wait;
+  logic [ADDR_BITS-1:0] fence_address[int];
 
   // consumer
   typedef struct {
@@ -796,17 +797,17 @@ module obr_tb;
       end
     end
     busy_previous = busy_mask;
-    if (limits_on && !in_core_reset) begin
-      if ($countones(busy_mask) > busy_peak) begin
-        busy_peak = $countones(busy_mask);
+
+    // eight busy books at most, in every run
+    if ($countones(busy_mask) > busy_peak) begin
+      busy_peak = $countones(busy_mask);
+    end
+    if ($countones(busy_mask) > BUSY_LIMIT) begin
+      if (busy_over_edges == 0) begin
+        fail($sformatf("busy_mask %08h shows %0d busy books, at most %0d may be busy",
+                       busy_mask, $countones(busy_mask), BUSY_LIMIT));
       end
-      if ($countones(busy_mask) > BUSY_LIMIT) begin
-        if (busy_over_edges == 0) begin
-          fail($sformatf("busy_mask %08h shows %0d busy books, at most %0d may be busy",
-                         busy_mask, $countones(busy_mask), BUSY_LIMIT));
-        end
-        busy_over_edges++;
-      end
+      busy_over_edges++;
     end
   endtask
 
@@ -864,7 +865,7 @@ module obr_tb;
         upd_return_edge[int'(upd_raddr)] = cycle;
       end
     end
-    if (limits_on && !upd_ready && !in_core_reset) begin
+    if (ready_limit_on && !upd_ready && !in_core_reset) begin
       if (ready_low_edges == 0) begin
         fail($sformatf("upd_ready low with busy_mask %08h (%0d busy books)", busy_mask,
                        $countones(busy_mask)));
@@ -889,6 +890,7 @@ module obr_tb;
       board.updater_request(cycle, upd_write, upd_addr, upd_wdata, busy_mask[slot]);
       if (upd_write) begin
         last_write_edge[upd_addr] = cycle;
+        fence_address[slot]       = upd_addr;
       end
     end
     if (first_upd_after_reset == NEVER) begin
@@ -1097,6 +1099,17 @@ module obr_tb;
       @(posedge core_clk);
       waited++;
     end
+  endtask
+
+  // A read of the last word written in each slot. Requests to one slot
+  // complete in order, so once the reads return, every earlier write is in its
+  // bank and no request of the updater is left in the engine.
+  task automatic updater_fence();
+    foreach (fence_address[slot]) begin
+      updater_read(fence_address[slot]);
+    end
+    fence_address.delete();
+    wait_updater_idle();
   endtask
 
   // Read every word of the slots back through the consumer port
@@ -1742,15 +1755,29 @@ module obr_tb;
 
   // An updater read on an idle engine, then behind four consumer reads of
   // its bank. The read sent at edge t meets the arbitration together with a
-  // consumer read sampled at edge t + lead.
+  // consumer read sampled at edge t + lead. Writes of earlier traffic can
+  // still be held or on their way after the last read has returned, and a
+  // read timed behind them is not alone, so they are fenced first.
   task automatic time_updater_read(input logic [ADDR_BITS-1:0] address,
                                    input logic [ADDR_BITS-1:0] blocker, output longint latency,
                                    output longint lead);
     longint start;
     longint blocked;
+    longint again;
+    updater_fence();
+
+    // alone, twice
     updater_read(address);
     wait_updater_idle();
     latency = upd_return_edge[int'(address)] - upd_sent_edge[int'(address)];
+    updater_read(address);
+    wait_updater_idle();
+    again = upd_return_edge[int'(address)] - upd_sent_edge[int'(address)];
+    if (again != latency) begin
+      fail($sformatf("an updater read on an idle engine took %0d cycles, then %0d", latency, again));
+    end
+
+    // behind four consumer reads
     lead    = NEVER;
     for (int early = 8; early >= -2 && lead == NEVER; early--) begin
       start = cycle + 40;
@@ -2675,7 +2702,7 @@ module obr_tb;
 
     // eight headers 8 edges apart, each raced, then a ninth and a tenth
     errors_before       = board.errors;
-    limits_on           = 1'b1;
+    ready_limit_on      = 1'b1;
     host_double_percent = 100;
     cons_poll_bank      = 5;
     cons_random_slots   = idle;
@@ -2724,7 +2751,7 @@ module obr_tb;
     end
     stop_traffic();
     wait_quiet("race_fill", 8000);
-    limits_on = 1'b0;
+    ready_limit_on = 1'b0;
     $display("NOTE race_fill: at most %0d books busy at once, %0d edges with more than %0d, %0d edges with upd_ready low",
              busy_peak, busy_over_edges, BUSY_LIMIT, ready_low_edges);
     $display("NOTE race_fill: %0d reads of idle slots, %0d of them with the eight raced books busy, slowest %0d edges, %0d racing reads withdrawn",
@@ -3217,7 +3244,7 @@ module obr_tb;
     probe_full_edge        = NEVER;
     snap_wait              = 0;
     snap_wait_longest      = 0;
-    limits_on              = 1'b0;
+    ready_limit_on         = 1'b0;
     busy_peak              = 0;
     busy_over_edges        = 0;
     ready_low_edges        = 0;
@@ -3243,6 +3270,7 @@ module obr_tb;
     end
     upd_sent_edge.delete();
     upd_return_edge.delete();
+    fence_address.delete();
     captured.delete();
     sampled_words.delete();
     lost_books.delete();
@@ -3326,6 +3354,8 @@ module obr_tb;
     $display("NOTE %0d updater and %0d consumer reads checked, %0d consumer reads of busy books timed only",
              board.checked_updater, board.checked_consumer, board.unchecked_consumer);
     $display("NOTE %0d books rebuilt, %0d cycles", board.books_completed, cycle);
+    $display("NOTE at most %0d books busy at once, %0d edges with more than %0d", busy_peak,
+             busy_over_edges, BUSY_LIMIT);
   endtask
 
   initial begin
