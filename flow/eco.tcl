@@ -254,8 +254,10 @@ lappend summary scan_ports_buffered $scan_ports_buffered
 
 # A large net that the extracted wires put over its slew limit is split
 # first, since the route stage judged it on estimates. Buffer removal is
-# barred, so that the patch only adds and resizes cells.
-repair_design
+# barred, so that the patch only adds and resizes cells. Repair keeps 5% of
+# headroom, since it left two scan-enable pins of sort_lane-15 at 320.1 ps
+# against the 320 ps limit at FF.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -max_buffer_percent 30
 
