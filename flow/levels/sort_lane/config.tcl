@@ -27,6 +27,11 @@ set pin_edge           east
 set supply_pin_layer   M6
 set pdn_script         flow/pdn_partition.tcl
 
+# The two-by-two grid of the 42 um rule left the bottom edge's middle
+# 30.1 um from a group once the memory's groups had moved (sort_lane-15),
+# so the lane takes the finer grid of the bank.
+set spare_pitch        30.0
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
