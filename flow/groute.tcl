@@ -98,6 +98,37 @@ if {[llength $partition_masters]} {
   set repair_route_flags {-allow_congestion -congestion_iterations 2}
 }
 
+# Hold repair buffers a driver's net for all of its loads, and gives up on
+# an endpoint where another load of that net has no setup slack to spare
+# (RSZ-0064). The bank's g_bank[9] chip enable stayed at -48.8 ps at its SI
+# pin that way, behind a crossbar data register. Each endpoint still short
+# of the margin takes delay cells in front of its own pin.
+proc repair_hold_pins {margin} {
+  global hold_cells
+  set cell [lindex [get_lib_cells */[lindex $hold_cells end]] 0]
+  set inserted 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+      set pin [$path_end pin]
+      if {[get_property $pin direction] eq "input" && ![get_property $pin is_port]} {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] \
+        -buffer_name hold_pin_$inserted -net_name hold_pin_net_$inserted
+      incr inserted
+    }
+  }
+  puts "hold pins: $inserted delay cells"
+}
+
 # Repairs run on the parasitics of the last global route, and the router's
 # incremental mode only follows the legalisation after each of them. With
 # the repairs inside that mode, the journal restores of rejected moves
@@ -114,6 +145,7 @@ proc repair_step {step} {
       repair_timing -setup -setup_margin $setup_margin -repair_tns 100
       repair_timing -hold -setup_margin 0 -hold_margin $hold_margin \
         -max_buffer_percent 30
+      repair_hold_pins $hold_margin
     }
     reroute -
     final {
