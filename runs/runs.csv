@@ -58,3 +58,7 @@ level_bank-22,level_bank,7805550 ECO stage (threshold flavours only) on level_ba
 obr_engine-20,obr_engine,7805550 ECO stage (threshold flavours only) on obr_engine-19's routed database with level_bank-22's views,ECO final and GDS; sign-off (run b) OPEN: 21 passed; open routing ir drc lvs slack clocks electrical levels record,10.2,0.0,-20.5,0,168,4020.9,,23474
 obr_engine-19 grid probe (IR),obr_engine,d69d0ff grid rebuilt on obr_engine-19's routed database,signoff --only ir with level_bank-22's run: VDD 2.82% VSS 4.15% both at u_bank (east channel peak gone; signal wires not checked against the moved stripes),,,,,,,,
 obr_engine-19 route continuation,obr_engine,detailed_route -droute_end_iter 3 on obr_engine-19's routed database,168 168 168 153 violations in 46 min on 4 threads; withdrawn,,,,,153,,,
+sort_lane-15,sort_lane,c521a1b constraints (memory check derate) in an empty build folder; ECO stage of ef6ff4f in run b,final and GDS with ECO; run a FAIL (2 slew pins at FF; bench changed during the run); run b SIGNOFF PASS with 28 passed; spare reach 30.1 um,51.0,0.0,14.9,0,0,2862.5,60.5,20413
+sort_lane-16,sort_lane,9cc1fe5 spare grid 30 um on the flow of 4409288,final and GDS with ECO; SIGNOFF PASS with 28 passed; spares 3.15% 20.1 um,51.5,0.0,15.0,0,0,,60.7,20499
+level_bank-23,level_bank,c521a1b constraints on the flow of level_bank-20 (9142985) in an empty build folder,final GDS and views with the threshold-only ECO; sign-off OPEN: 25 passed; open slack electrical record,-149.6,-2327.0,-55.2,0,0,5306.4,68.5,34859
+level_bank-23 b2,level_bank,4409288 global route stage (hold pins) on level_bank-23's tree-stage database,global route: hold -48.8 to +10.2 ps with 7 delay cells; setup -82.3 ps; 0 overflows,-82.3,-7331.1,10.2,0,,5307.1,,34866
