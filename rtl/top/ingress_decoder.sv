@@ -24,8 +24,8 @@ module ingress_decoder
   input  logic                                busy_full,
   input  logic [SLOTS-1:0]                    slot_queued,
   input  logic [SLOTS-1:0]                    slot_late,
-  input  logic                                port_valid,
-  input  logic [SLOT_BITS-1:0]                port_slot,
+  input  logic                                port_take,
+  input  logic [SLOT_BITS-1:0]                upd_slot,
   output logic                                claim_valid,
   output logic [SLOT_BITS-1:0]                claim_slot,
 
@@ -94,6 +94,8 @@ module ingress_decoder
   logic    [LANES-1:0][SLOT_BITS-1:0]         open_slot_q;
   logic    [LANES-1:0][1:0]                   credit_q;
 
+  logic                                       port_valid_q;
+  logic    [SLOT_BITS-1:0]                    port_slot_q;
   logic    [SLOTS-1:0]                        claim_blocked;
   logic    [SLOTS-1:0]                        take_blocked;
   logic                                       port_open;
@@ -245,11 +247,31 @@ module ingress_decoder
     end
   end
 
-  assign header_lane   = free_lane & (~free_lane + 1'b1);
-  assign all_open      = &open_valid_q;
+  assign header_lane = free_lane & (~free_lane + 1'b1);
+  assign all_open    = &open_valid_q;
+
+  // ---------------------------------------------------------------------------
+  // Updater port copy
+  // ---------------------------------------------------------------------------
+  // The slot of each updater request is also taken here from the pins, at the
+  // edge where the stall's port flop takes it. The crossing from the north
+  // edge then falls on the input path, which has about half a cycle to
+  // spare, and not on the claim and take decisions.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      port_valid_q <= 1'b0;
+    end else begin
+      port_valid_q <= port_take;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    port_slot_q <= upd_slot;
+  end
+
   assign claim_blocked = busy | slot_late | {SLOTS{busy_full}};
   assign take_blocked  = slot_queued | ({SLOTS{!header_claimed_q}} & claim_blocked);
-  assign port_open     = port_valid && !header_claimed_q;
+  assign port_open     = port_valid_q && !header_claimed_q;
 
   // ---------------------------------------------------------------------------
   // Record decisions
@@ -271,7 +293,7 @@ module ingress_decoder
       for (int l = 0; l < LANES; l++) begin
         open_match[r][l] = open_valid_q[l] && open_slot_q[l] == beat_q[r].slot;
       end
-      port_match[r] = port_open && port_slot == beat_q[r].slot;
+      port_match[r] = port_open && port_slot_q == beat_q[r].slot;
       is_level[r]   = pending_q[r] && !beat_q[r].header;
       is_header[r]  = pending_q[r] && beat_q[r].header;
       has_book[r]   = |open_match[r];

@@ -61,8 +61,7 @@ module obr_engine
   logic                                busy_full;
   logic [SLOTS-1:0]                    slot_queued;
   logic [SLOTS-1:0]                    slot_late;
-  logic                                port_valid;
-  logic [SLOT_BITS-1:0]                port_slot;
+  logic                                port_take;
   logic                                claim_valid;
   logic [SLOT_BITS-1:0]                claim_slot;
   logic [2:0]                          books_done;
@@ -144,8 +143,8 @@ module obr_engine
     .busy_full        (busy_full),
     .slot_queued      (slot_queued),
     .slot_late        (slot_late),
-    .port_valid       (port_valid),
-    .port_slot        (port_slot),
+    .port_take        (port_take),
+    .upd_slot         (upd_addr[ADDR_BITS-1 -: SLOT_BITS]),
     .claim_valid      (claim_valid),
     .claim_slot       (claim_slot),
     .orphan_seen      (orphan_seen),
@@ -187,8 +186,7 @@ module obr_engine
     .busy           (busy),
     .slot_queued    (slot_queued),
     .slot_late      (slot_late),
-    .port_valid     (port_valid),
-    .port_slot      (port_slot),
+    .port_take      (port_take),
     .upd_req_valid  (upd_req_valid),
     .upd_req_ready  (upd_req_ready),
     .upd_req_write  (upd_req_write),

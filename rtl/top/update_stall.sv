@@ -23,8 +23,7 @@ module update_stall
   input  logic [SLOTS-1:0]              busy,
   output logic [SLOTS-1:0]              slot_queued,
   output logic [SLOTS-1:0]              slot_late,
-  output logic                          port_valid,
-  output logic [SLOT_BITS-1:0]          port_slot,
+  output logic                          port_take,
 
   output logic                          upd_req_valid,
   input  logic                          upd_req_ready,
@@ -52,6 +51,7 @@ module update_stall
 
   logic                                 port_valid_q;
   logic [REQUEST_BITS-1:0]              port_request_q;
+  logic [SLOT_BITS-1:0]                 port_slot;
   logic                                 port_clock;
   logic [5:0]                           port_count;
   logic                                 port_behind_insert;
@@ -263,14 +263,14 @@ module update_stall
   // A claimed header waits for the early requests of its slot. While the
   // slot is busy its late requests stand behind the early ones, so an early
   // head stands for every early entry. A header is not claimed while its slot
-  // has a late request. The port flop is given by valid and slot.
+  // has a late request. The decoder keeps its own copy of the port flop.
   assign slot_queued = inflight
                      | early_head
                      | ({SLOTS{stall_valid_q && !stall_busy_q}} & stall_onehot_q)
                      | ({SLOTS{out_valid_q}} & out_onehot_q);
   assign slot_late   = late_held
                      | ({SLOTS{stall_valid_q && stall_busy_q}} & stall_onehot_q);
-  assign port_valid  = port_valid_q;
+  assign port_take   = take;
 
   // ---------------------------------------------------------------------------
   // Read return
