@@ -21,7 +21,7 @@ module ingress_decoder
   input  logic [LANES-1:0]                    book_freed,
 
   input  logic [SLOTS-1:0]                    busy,
-  input  logic                                busy_full,
+  input  logic [SLOTS-1:0]                    busy_next,
   input  logic [SLOTS-1:0]                    slot_queued,
   input  logic [SLOTS-1:0]                    slot_late,
   input  logic                                port_take,
@@ -37,6 +37,7 @@ module ingress_decoder
 
   localparam int RECORDS     = 4;
   localparam int CREDITS     = 2;
+  localparam int BUSY_LIMIT  = 8;
   localparam int ABORT_BLANK = LANE_REC_BITS - 2 - SLOT_BITS;
 
   // Record in the beat registers: the lane word less the kind MSB
@@ -96,6 +97,10 @@ module ingress_decoder
 
   logic                                       port_valid_q;
   logic    [SLOT_BITS-1:0]                    port_slot_q;
+  logic    [SLOTS-1:0]                        port_onehot;
+  logic    [SLOTS-1:0]                        claimable_q;
+  logic    [5:0]                              books_counted;
+  logic                                       busy_full_q;
   logic    [SLOTS-1:0]                        claim_blocked;
   logic    [SLOTS-1:0]                        take_blocked;
   logic                                       port_open;
@@ -269,7 +274,55 @@ module ingress_decoder
     port_slot_q <= upd_slot;
   end
 
-  assign claim_blocked = busy | slot_late | {SLOTS{busy_full}};
+  // ---------------------------------------------------------------------------
+  // Slot view for the claim
+  // ---------------------------------------------------------------------------
+  // The stall's late requests cross the die into this register, so the claim
+  // sees them a cycle late. A request in the port flop is counted as the
+  // stall register will hold it in the next cycle, late if its slot is busy
+  // now.
+  //
+  // A claim is never early on this view. A late request in the stall
+  // register was in the port flop a cycle before, and one in the hold buffer
+  // was in the stall register or the buffer, so each is already in the copy.
+  // This holds when the slot's busy bit falls at that edge too.
+  always_comb begin
+    port_onehot              = '0;
+    port_onehot[port_slot_q] = port_valid_q;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      claimable_q <= '1;
+    end else begin
+      claimable_q <= ~(busy_next | slot_late | (port_onehot & busy));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Busy book limit
+  // ---------------------------------------------------------------------------
+  // A slot counts while it is not claimable, which covers every slot that is
+  // busy or holds late requests. The count is made from registers only, and
+  // the claim, which comes late in the cycle, is added at the last gate.
+  always_comb begin
+    books_counted = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      books_counted = books_counted + 6'(!claimable_q[s]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      busy_full_q <= 1'b0;
+    end else if (claim_going) begin
+      busy_full_q <= books_counted >= 6'(BUSY_LIMIT - 1);
+    end else begin
+      busy_full_q <= books_counted >= 6'(BUSY_LIMIT);
+    end
+  end
+
+  assign claim_blocked = ~claimable_q | {SLOTS{busy_full_q}};
   assign take_blocked  = slot_queued | ({SLOTS{!header_claimed_q}} & claim_blocked);
   assign port_open     = port_valid_q && !header_claimed_q;
 

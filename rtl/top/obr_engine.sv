@@ -58,7 +58,7 @@ module obr_engine
 
   // Decoder, busy bits and stall
   logic [SLOTS-1:0]                    busy;
-  logic                                busy_full;
+  logic [SLOTS-1:0]                    busy_next;
   logic [SLOTS-1:0]                    slot_queued;
   logic [SLOTS-1:0]                    slot_late;
   logic                                port_take;
@@ -140,7 +140,7 @@ module obr_engine
     .rec_ready        (rec_ready),
     .book_freed       (book_freed),
     .busy             (busy),
-    .busy_full        (busy_full),
+    .busy_next        (busy_next),
     .slot_queued      (slot_queued),
     .slot_late        (slot_late),
     .port_take        (port_take),
@@ -158,12 +158,11 @@ module obr_engine
     .reset_n     (reset_n[1]),
     .claim_valid (claim_valid),
     .claim_slot  (claim_slot),
-    .slot_late   (slot_late),
     .done_valid  (done_valid),
     .done_slot   (done_slot),
     .busy        (busy),
+    .busy_next   (busy_next),
     .busy_mask   (busy_mask),
-    .busy_full   (busy_full),
     .books_done  (books_done)
   );
 
