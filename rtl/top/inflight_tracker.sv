@@ -32,8 +32,6 @@ module inflight_tracker
   logic                                retire;
   logic [ENTRIES-1:0]                  valid_next;
   logic [ENTRIES-1:0][SLOT_BITS-1:0]   slot_next;
-  logic [SLOTS-1:0]                    pending_next;
-  logic [SLOTS-1:0]                    pending_q;
 
   // ---------------------------------------------------------------------------
   // Queue in request order
@@ -42,12 +40,18 @@ module inflight_tracker
   assign retire = pop && entry_valid_q[read_index_q];
 
   always_comb begin
-    pending_next = '0;
     for (int k = 0; k < ENTRIES; k++) begin
       valid_next[k] = (entry_valid_q[k] && !(retire && read_index_q == INDEX_BITS'(k)))
                    || (push && write_index_q == INDEX_BITS'(k));
       slot_next[k]  = (push && write_index_q == INDEX_BITS'(k)) ? push_slot : entry_slot_q[k];
-      pending_next  = pending_next | ({SLOTS{valid_next[k]}} & (SLOTS'(1) << slot_next[k]));
+    end
+  end
+
+  // slots with an entry
+  always_comb begin
+    pending = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      pending = pending | ({SLOTS{entry_valid_q[k]}} & (SLOTS'(1) << entry_slot_q[k]));
     end
   end
 
@@ -62,14 +66,12 @@ module inflight_tracker
       read_index_q  <= '0;
       count_q       <= '0;
       room_q        <= 1'b0;
-      pending_q     <= '0;
     end else begin
       entry_valid_q <= valid_next;
       write_index_q <= write_index_q + INDEX_BITS'(push);
       read_index_q  <= read_index_q + INDEX_BITS'(retire);
       count_q       <= count_next;
       room_q        <= count_next < (INDEX_BITS + 1)'(ENTRIES - 1);
-      pending_q     <= pending_next;
     end
   end
 
@@ -77,7 +79,6 @@ module inflight_tracker
     entry_slot_q <= slot_next;
   end
 
-  assign room    = room_q;
-  assign pending = pending_q;
+  assign room = room_q;
 
 endmodule

@@ -99,6 +99,7 @@ module ingress_decoder
   logic    [SLOT_BITS-1:0]                    port_slot_q;
   logic    [SLOTS-1:0]                        port_onehot;
   logic    [SLOTS-1:0]                        claimable_q;
+  logic    [SLOTS-1:0]                        queued_q;
   logic    [5:0]                              books_counted;
   logic                                       busy_full_q;
   logic    [SLOTS-1:0]                        claim_blocked;
@@ -275,17 +276,21 @@ module ingress_decoder
   end
 
   // ---------------------------------------------------------------------------
-  // Slot view for the claim
+  // Slot views for the claim and the take
   // ---------------------------------------------------------------------------
-  // The stall's late requests cross the die into this register, so the claim
-  // sees them a cycle late. A request in the port flop is counted as the
-  // stall register will hold it in the next cycle, late if its slot is busy
-  // now.
+  // The stall's late and early requests cross the die into these registers,
+  // so the claim and the take see them a cycle late. A request in the port
+  // flop is counted as the stall register will hold it in the next cycle,
+  // late if its slot is busy now and early if not.
   //
   // A claim is never early on this view. A late request in the stall
   // register was in the port flop a cycle before, and one in the hold buffer
   // was in the stall register or the buffer, so each is already in the copy.
   // This holds when the slot's busy bit falls at that edge too.
+  //
+  // A take is never early either. An early request outstanding now was in
+  // the port flop or past it a cycle ago, unless it is in the port flop now,
+  // which an unclaimed header reads directly.
   always_comb begin
     port_onehot              = '0;
     port_onehot[port_slot_q] = port_valid_q;
@@ -294,8 +299,10 @@ module ingress_decoder
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       claimable_q <= '1;
+      queued_q    <= '0;
     end else begin
       claimable_q <= ~(busy_next | slot_late | (port_onehot & busy));
+      queued_q    <= slot_queued | (port_onehot & ~busy);
     end
   end
 
@@ -323,7 +330,7 @@ module ingress_decoder
   end
 
   assign claim_blocked = ~claimable_q | {SLOTS{busy_full_q}};
-  assign take_blocked  = slot_queued | ({SLOTS{!header_claimed_q}} & claim_blocked);
+  assign take_blocked  = queued_q | ({SLOTS{!header_claimed_q}} & claim_blocked);
   assign port_open     = port_valid_q && !header_claimed_q;
 
   // ---------------------------------------------------------------------------

@@ -92,7 +92,7 @@ module update_stall
   logic                                 out_valid_q;
   logic [REQUEST_BITS-1:0]              out_request_q;
   logic [SLOT_BITS-1:0]                 out_slot;
-  logic [SLOTS-1:0]                     out_onehot_q;
+  logic [SLOTS-1:0]                     out_onehot;
   logic                                 out_clock;
 
   logic                                 rsp_valid_q;
@@ -243,12 +243,12 @@ module update_stall
 
   always_ff @(posedge out_clock) begin
     out_request_q <= launch_request;
-    out_onehot_q  <= SLOTS'(1) << launch_request[SLOT_MSB -: SLOT_BITS];
   end
 
   assign upd_req_valid                                = out_valid_q;
   assign {upd_req_write, upd_req_addr, upd_req_wdata} = out_request_q;
   assign out_slot                                     = out_request_q[SLOT_MSB -: SLOT_BITS];
+  assign out_onehot                                   = SLOTS'(1) << out_slot;
 
   inflight_tracker u_inflight (
     .core_clk  (core_clk),
@@ -267,7 +267,7 @@ module update_stall
   assign slot_queued = inflight
                      | early_head
                      | ({SLOTS{stall_valid_q && !stall_busy_q}} & stall_onehot_q)
-                     | ({SLOTS{out_valid_q}} & out_onehot_q);
+                     | ({SLOTS{out_valid_q}} & out_onehot);
   assign slot_late   = late_held
                      | ({SLOTS{stall_valid_q && stall_busy_q}} & stall_onehot_q);
   assign port_take   = take;
