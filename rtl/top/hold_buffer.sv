@@ -19,7 +19,7 @@ module hold_buffer
   input  logic [SLOTS-1:0]              insert_onehot,
   input  logic [5:0]                    insert_rank,
 
-  input  logic [SLOTS-1:0]              busy,
+  input  logic [SLOTS-1:0]              busy_mask,
   output logic                          release_valid,
   output logic [SLOT_BITS-1:0]          release_slot,
   output logic [ADDR_BITS+WORD_BITS:0]  release_request,
@@ -175,7 +175,12 @@ module hold_buffer
   // Round robin over slots whose requests may go. The slot in the release
   // stage is left out for one cycle, since its next head is only known once
   // the current one has left.
-  assign choosable   = nonempty_q & (~busy | early_head_q) & ~release_onehot_q;
+  //
+  // A late head waits on the busy mask, the busy bits one cycle late, so
+  // that the bits have a cycle to cross the die. It leaves a cycle later for
+  // it, and never early, because no slot holds a late request at the edge
+  // where its bit rises.
+  assign choosable   = nonempty_q & (~busy_mask | early_head_q) & ~release_onehot_q;
   assign above_upper = set_below(choosable & upper_mask_q);
   assign above_any   = set_below(choosable);
   assign pick_upper  = choosable & upper_mask_q & ~above_upper;

@@ -183,6 +183,7 @@ module obr_engine
     .upd_raddr      (upd_raddr),
     .upd_rdata      (upd_rdata),
     .busy           (busy),
+    .busy_mask      (busy_mask),
     .slot_queued    (slot_queued),
     .slot_late      (slot_late),
     .port_take      (port_take),

@@ -21,6 +21,7 @@ module update_stall
   output logic [WORD_BITS-1:0]          upd_rdata,
 
   input  logic [SLOTS-1:0]              busy,
+  input  logic [SLOTS-1:0]              busy_mask,
   output logic [SLOTS-1:0]              slot_queued,
   output logic [SLOTS-1:0]              slot_late,
   output logic                          port_take,
@@ -181,7 +182,7 @@ module update_stall
     .insert_late     (stall_busy_q),
     .insert_onehot   (stall_onehot_q),
     .insert_rank     (stall_rank),
-    .busy            (busy),
+    .busy_mask       (busy_mask),
     .release_valid   (release_valid),
     .release_slot    (release_slot),
     .release_request (release_request),
