@@ -216,8 +216,9 @@ module hold_buffer
   // ---------------------------------------------------------------------------
   // Release stage
   // ---------------------------------------------------------------------------
-  // The request is zero unless it is taken, so that the port mux can be a
-  // plain OR with the request that passes the stall.
+  // The head's request is given whether or not it is taken, so that the
+  // bank's ready does not reach the entries' select. The stall's output
+  // register loads it only when it is taken.
   always_comb begin
     release_request = '0;
     second_early    = 1'b0;
@@ -225,7 +226,7 @@ module hold_buffer
     for (int i = 0; i < ENTRIES; i++) begin
       same_slot[i]    = entry_valid_q[i] && entry_request[i][SLOT_MSB -: SLOT_BITS] == release_slot_q;
       head_hit[i]     = same_slot[i] && entry_head_q[i];
-      release_request = release_request | ({REQUEST_BITS{head_hit[i] && release_take}} & entry_request[i]);
+      release_request = release_request | ({REQUEST_BITS{head_hit[i]}} & entry_request[i]);
       second_early    = second_early || (same_slot[i] && entry_rank_q[i] == RANK_BITS'(1) && !entry_late[i]);
       other_late      = other_late || (same_slot[i] && !entry_head_q[i] && entry_late[i]);
     end

@@ -221,7 +221,7 @@ module update_stall
   // Bank request port
   // ---------------------------------------------------------------------------
   assign launch         = release_take || pass;
-  assign launch_request = release_request | ({REQUEST_BITS{pass}} & stall_request_q);
+  assign launch_request = release_valid ? release_request : stall_request_q;
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
