@@ -102,7 +102,8 @@ module update_stall
   logic                                 rsp_clock;
 
   logic                                 held_q;
-  logic                                 hold_full_q;
+  logic                                 full_one_q;
+  logic                                 full_two_q;
 
   // ---------------------------------------------------------------------------
   // Port flops
@@ -209,13 +210,20 @@ module update_stall
     if (!reset_n) begin
       upd_ready_q <= 1'b0;
       held_q      <= 1'b0;
-      hold_full_q <= 1'b0;
+      full_one_q  <= 1'b0;
+      full_two_q  <= 1'b0;
     end else begin
       upd_ready_q <= upd_enable && room;
       held_q      <= stall_valid_q && stall_busy_q;
-      hold_full_q <= !room;
+      full_one_q  <= !room_one;
+      full_two_q  <= !room_two;
     end
   end
+
+  // The full flag is chosen after the edge by the port flop's valid, which is
+  // the take of the cycle before, so that the upd_valid pin has no path
+  // across the die to the register file.
+  assign hold_full_seen = port_valid_q ? full_two_q : full_one_q;
 
   // ---------------------------------------------------------------------------
   // Bank request port
@@ -307,6 +315,5 @@ module update_stall
   assign upd_raddr      = rsp_addr_q;
   assign upd_rdata      = rsp_data_q;
   assign held_seen      = held_q;
-  assign hold_full_seen = hold_full_q;
 
 endmodule
