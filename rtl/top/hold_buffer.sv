@@ -79,7 +79,8 @@ module hold_buffer
 
   logic                                 release_valid_q;
   logic [SLOT_BITS-1:0]                 release_slot_q;
-  logic [SLOTS-1:0]                     release_onehot_q;
+  logic [SLOTS-1:0]                     release_onehot;
+  logic [ENTRIES-1:0]                   release_head_q;
   logic [SLOTS-1:0]                     upper_mask_q;
   logic [SLOTS-1:0]                     choosable;
   logic [SLOTS-1:0]                     pick_upper;
@@ -92,6 +93,7 @@ module hold_buffer
   logic                                 stage_free;
   logic [ENTRIES-1:0]                   same_slot;
   logic [ENTRIES-1:0]                   head_hit;
+  logic [ENTRIES-1:0]                   picked_head;
   logic [ENTRIES-1:0]                   leaving;
   logic                                 insert_head;
   logic                                 second_early;
@@ -180,7 +182,9 @@ module hold_buffer
   // that the bits have a cycle to cross the die. It leaves a cycle later for
   // it, and never early, because no slot holds a late request at the edge
   // where its bit rises.
-  assign choosable   = nonempty_q & (~busy_mask | early_head_q) & ~release_onehot_q;
+  assign release_onehot = {SLOTS{release_valid_q}} & (SLOTS'(1) << release_slot_q);
+
+  assign choosable   = nonempty_q & (~busy_mask | early_head_q) & ~release_onehot;
   assign above_upper = set_below(choosable & upper_mask_q);
   assign above_any   = set_below(choosable);
   assign pick_upper  = choosable & upper_mask_q & ~above_upper;
@@ -197,15 +201,28 @@ module hold_buffer
     end
   end
 
+  // The head entry of the chosen slot is found here and kept with the slot,
+  // so that the release select starts from a register. The head cannot
+  // change at the edge: the chosen slot is not the one that releases, and a
+  // request written into it is not its head, since the slot is not empty.
+  // Nor can it change while the slot waits in the stage, for lack of a
+  // release.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      picked_head[i] = entry_valid_q[i] && entry_head_q[i]
+                    && entry_request[i][SLOT_MSB -: SLOT_BITS] == pick_slot;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
-      release_valid_q  <= 1'b0;
-      release_slot_q   <= '0;
-      release_onehot_q <= '0;
-      upper_mask_q     <= '0;
+      release_valid_q <= 1'b0;
+      release_slot_q  <= '0;
+      release_head_q  <= '0;
+      upper_mask_q    <= '0;
     end else if (stage_free) begin
-      release_valid_q  <= choosable != '0;
-      release_onehot_q <= pick;
+      release_valid_q <= choosable != '0;
+      release_head_q  <= picked_head;
       if (choosable != '0) begin
         release_slot_q <= pick_slot;
         upper_mask_q   <= above_pick;
@@ -225,7 +242,7 @@ module hold_buffer
     other_late      = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       same_slot[i]    = entry_valid_q[i] && entry_request[i][SLOT_MSB -: SLOT_BITS] == release_slot_q;
-      head_hit[i]     = same_slot[i] && entry_head_q[i];
+      head_hit[i]     = release_head_q[i];
       release_request = release_request | ({REQUEST_BITS{head_hit[i]}} & entry_request[i]);
       second_early    = second_early || (same_slot[i] && entry_rank_q[i] == RANK_BITS'(1) && !entry_late[i]);
       other_late      = other_late || (same_slot[i] && !entry_head_q[i] && entry_late[i]);
@@ -247,7 +264,7 @@ module hold_buffer
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_up[s]   = insert && insert_onehot[s];
-      slot_down[s] = release_take && release_onehot_q[s];
+      slot_down[s] = release_take && release_onehot[s];
     end
   end
 
