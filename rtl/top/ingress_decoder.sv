@@ -21,11 +21,11 @@ module ingress_decoder
   input  logic [LANES-1:0]                    book_freed,
 
   input  logic [SLOTS-1:0]                    busy,
-  input  logic                                busy_full,
+  input  logic [SLOTS-1:0]                    busy_next,
   input  logic [SLOTS-1:0]                    slot_queued,
   input  logic [SLOTS-1:0]                    slot_late,
-  input  logic                                port_valid,
-  input  logic [SLOT_BITS-1:0]                port_slot,
+  input  logic                                port_take,
+  input  logic [SLOT_BITS-1:0]                upd_slot,
   output logic                                claim_valid,
   output logic [SLOT_BITS-1:0]                claim_slot,
 
@@ -37,6 +37,7 @@ module ingress_decoder
 
   localparam int RECORDS     = 4;
   localparam int CREDITS     = 2;
+  localparam int BUSY_LIMIT  = 8;
   localparam int ABORT_BLANK = LANE_REC_BITS - 2 - SLOT_BITS;
 
   // Record in the beat registers: the lane word less the kind MSB
@@ -94,6 +95,13 @@ module ingress_decoder
   logic    [LANES-1:0][SLOT_BITS-1:0]         open_slot_q;
   logic    [LANES-1:0][1:0]                   credit_q;
 
+  logic                                       port_valid_q;
+  logic    [SLOT_BITS-1:0]                    port_slot_q;
+  logic    [SLOTS-1:0]                        port_onehot;
+  logic    [SLOTS-1:0]                        claimable_q;
+  logic    [SLOTS-1:0]                        queued_q;
+  logic    [5:0]                              books_counted;
+  logic                                       busy_full_q;
   logic    [SLOTS-1:0]                        claim_blocked;
   logic    [SLOTS-1:0]                        take_blocked;
   logic                                       port_open;
@@ -245,11 +253,85 @@ module ingress_decoder
     end
   end
 
-  assign header_lane   = free_lane & (~free_lane + 1'b1);
-  assign all_open      = &open_valid_q;
-  assign claim_blocked = busy | slot_late | {SLOTS{busy_full}};
-  assign take_blocked  = slot_queued | ({SLOTS{!header_claimed_q}} & claim_blocked);
-  assign port_open     = port_valid && !header_claimed_q;
+  assign header_lane = free_lane & (~free_lane + 1'b1);
+  assign all_open    = &open_valid_q;
+
+  // ---------------------------------------------------------------------------
+  // Updater port copy
+  // ---------------------------------------------------------------------------
+  // The slot of each updater request is also taken here from the pins, at the
+  // edge where the stall's port flop takes it. The crossing from the north
+  // edge then falls on the input path, which has about half a cycle to
+  // spare, and not on the claim and take decisions.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      port_valid_q <= 1'b0;
+    end else begin
+      port_valid_q <= port_take;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    port_slot_q <= upd_slot;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot views for the claim and the take
+  // ---------------------------------------------------------------------------
+  // The stall's late and early requests cross the die into these registers,
+  // so the claim and the take see them a cycle late. A request in the port
+  // flop is counted as the stall register will hold it in the next cycle,
+  // late if its slot is busy now and early if not.
+  //
+  // A claim is never early on this view. A late request in the stall
+  // register was in the port flop a cycle before, and one in the hold buffer
+  // was in the stall register or the buffer, so each is already in the copy.
+  // This holds when the slot's busy bit falls at that edge too.
+  //
+  // A take is never early either. An early request outstanding now was in
+  // the port flop or past it a cycle ago, unless it is in the port flop now,
+  // which an unclaimed header reads directly.
+  always_comb begin
+    port_onehot              = '0;
+    port_onehot[port_slot_q] = port_valid_q;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      claimable_q <= '1;
+      queued_q    <= '0;
+    end else begin
+      claimable_q <= ~(busy_next | slot_late | (port_onehot & busy));
+      queued_q    <= slot_queued | (port_onehot & ~busy);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Busy book limit
+  // ---------------------------------------------------------------------------
+  // A slot counts while it is not claimable, which covers every slot that is
+  // busy or holds late requests. The count is made from registers only, and
+  // the claim, which comes late in the cycle, is added at the last gate.
+  always_comb begin
+    books_counted = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      books_counted = books_counted + 6'(!claimable_q[s]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      busy_full_q <= 1'b0;
+    end else if (claim_going) begin
+      busy_full_q <= books_counted >= 6'(BUSY_LIMIT - 1);
+    end else begin
+      busy_full_q <= books_counted >= 6'(BUSY_LIMIT);
+    end
+  end
+
+  assign claim_blocked = ~claimable_q | {SLOTS{busy_full_q}};
+  assign take_blocked  = queued_q | ({SLOTS{!header_claimed_q}} & claim_blocked);
+  assign port_open     = port_valid_q && !header_claimed_q;
 
   // ---------------------------------------------------------------------------
   // Record decisions
@@ -271,7 +353,7 @@ module ingress_decoder
       for (int l = 0; l < LANES; l++) begin
         open_match[r][l] = open_valid_q[l] && open_slot_q[l] == beat_q[r].slot;
       end
-      port_match[r] = port_open && port_slot == beat_q[r].slot;
+      port_match[r] = port_open && port_slot_q == beat_q[r].slot;
       is_level[r]   = pending_q[r] && !beat_q[r].header;
       is_header[r]  = pending_q[r] && beat_q[r].header;
       has_book[r]   = |open_match[r];

@@ -58,11 +58,10 @@ module obr_engine
 
   // Decoder, busy bits and stall
   logic [SLOTS-1:0]                    busy;
-  logic                                busy_full;
+  logic [SLOTS-1:0]                    busy_next;
   logic [SLOTS-1:0]                    slot_queued;
   logic [SLOTS-1:0]                    slot_late;
-  logic                                port_valid;
-  logic [SLOT_BITS-1:0]                port_slot;
+  logic                                port_take;
   logic                                claim_valid;
   logic [SLOT_BITS-1:0]                claim_slot;
   logic [2:0]                          books_done;
@@ -141,11 +140,11 @@ module obr_engine
     .rec_ready        (rec_ready),
     .book_freed       (book_freed),
     .busy             (busy),
-    .busy_full        (busy_full),
+    .busy_next        (busy_next),
     .slot_queued      (slot_queued),
     .slot_late        (slot_late),
-    .port_valid       (port_valid),
-    .port_slot        (port_slot),
+    .port_take        (port_take),
+    .upd_slot         (upd_addr[ADDR_BITS-1 -: SLOT_BITS]),
     .claim_valid      (claim_valid),
     .claim_slot       (claim_slot),
     .orphan_seen      (orphan_seen),
@@ -159,12 +158,11 @@ module obr_engine
     .reset_n     (reset_n[1]),
     .claim_valid (claim_valid),
     .claim_slot  (claim_slot),
-    .slot_late   (slot_late),
     .done_valid  (done_valid),
     .done_slot   (done_slot),
     .busy        (busy),
+    .busy_next   (busy_next),
     .busy_mask   (busy_mask),
-    .busy_full   (busy_full),
     .books_done  (books_done)
   );
 
@@ -185,10 +183,10 @@ module obr_engine
     .upd_raddr      (upd_raddr),
     .upd_rdata      (upd_rdata),
     .busy           (busy),
+    .busy_mask      (busy_mask),
     .slot_queued    (slot_queued),
     .slot_late      (slot_late),
-    .port_valid     (port_valid),
-    .port_slot      (port_slot),
+    .port_take      (port_take),
     .upd_req_valid  (upd_req_valid),
     .upd_req_ready  (upd_req_ready),
     .upd_req_write  (upd_req_write),

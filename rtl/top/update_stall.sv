@@ -21,10 +21,10 @@ module update_stall
   output logic [WORD_BITS-1:0]          upd_rdata,
 
   input  logic [SLOTS-1:0]              busy,
+  input  logic [SLOTS-1:0]              busy_mask,
   output logic [SLOTS-1:0]              slot_queued,
   output logic [SLOTS-1:0]              slot_late,
-  output logic                          port_valid,
-  output logic [SLOT_BITS-1:0]          port_slot,
+  output logic                          port_take,
 
   output logic                          upd_req_valid,
   input  logic                          upd_req_ready,
@@ -52,6 +52,7 @@ module update_stall
 
   logic                                 port_valid_q;
   logic [REQUEST_BITS-1:0]              port_request_q;
+  logic [SLOT_BITS-1:0]                 port_slot;
   logic                                 port_clock;
   logic [5:0]                           port_count;
   logic                                 port_behind_insert;
@@ -92,7 +93,7 @@ module update_stall
   logic                                 out_valid_q;
   logic [REQUEST_BITS-1:0]              out_request_q;
   logic [SLOT_BITS-1:0]                 out_slot;
-  logic [SLOTS-1:0]                     out_onehot_q;
+  logic [SLOTS-1:0]                     out_onehot;
   logic                                 out_clock;
 
   logic                                 rsp_valid_q;
@@ -101,7 +102,8 @@ module update_stall
   logic                                 rsp_clock;
 
   logic                                 held_q;
-  logic                                 hold_full_q;
+  logic                                 full_one_q;
+  logic                                 full_two_q;
 
   // ---------------------------------------------------------------------------
   // Port flops
@@ -181,7 +183,7 @@ module update_stall
     .insert_late     (stall_busy_q),
     .insert_onehot   (stall_onehot_q),
     .insert_rank     (stall_rank),
-    .busy            (busy),
+    .busy_mask       (busy_mask),
     .release_valid   (release_valid),
     .release_slot    (release_slot),
     .release_request (release_request),
@@ -208,19 +210,26 @@ module update_stall
     if (!reset_n) begin
       upd_ready_q <= 1'b0;
       held_q      <= 1'b0;
-      hold_full_q <= 1'b0;
+      full_one_q  <= 1'b0;
+      full_two_q  <= 1'b0;
     end else begin
       upd_ready_q <= upd_enable && room;
       held_q      <= stall_valid_q && stall_busy_q;
-      hold_full_q <= !room;
+      full_one_q  <= !room_one;
+      full_two_q  <= !room_two;
     end
   end
+
+  // The full flag is chosen after the edge by the port flop's valid, which is
+  // the take of the cycle before, so that the upd_valid pin has no path
+  // across the die to the register file.
+  assign hold_full_seen = port_valid_q ? full_two_q : full_one_q;
 
   // ---------------------------------------------------------------------------
   // Bank request port
   // ---------------------------------------------------------------------------
   assign launch         = release_take || pass;
-  assign launch_request = release_request | ({REQUEST_BITS{pass}} & stall_request_q);
+  assign launch_request = release_valid ? release_request : stall_request_q;
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
@@ -243,12 +252,12 @@ module update_stall
 
   always_ff @(posedge out_clock) begin
     out_request_q <= launch_request;
-    out_onehot_q  <= SLOTS'(1) << launch_request[SLOT_MSB -: SLOT_BITS];
   end
 
   assign upd_req_valid                                = out_valid_q;
   assign {upd_req_write, upd_req_addr, upd_req_wdata} = out_request_q;
   assign out_slot                                     = out_request_q[SLOT_MSB -: SLOT_BITS];
+  assign out_onehot                                   = SLOTS'(1) << out_slot;
 
   inflight_tracker u_inflight (
     .core_clk  (core_clk),
@@ -263,14 +272,14 @@ module update_stall
   // A claimed header waits for the early requests of its slot. While the
   // slot is busy its late requests stand behind the early ones, so an early
   // head stands for every early entry. A header is not claimed while its slot
-  // has a late request. The port flop is given by valid and slot.
+  // has a late request. The decoder keeps its own copy of the port flop.
   assign slot_queued = inflight
                      | early_head
                      | ({SLOTS{stall_valid_q && !stall_busy_q}} & stall_onehot_q)
-                     | ({SLOTS{out_valid_q}} & out_onehot_q);
+                     | ({SLOTS{out_valid_q}} & out_onehot);
   assign slot_late   = late_held
                      | ({SLOTS{stall_valid_q && stall_busy_q}} & stall_onehot_q);
-  assign port_valid  = port_valid_q;
+  assign port_take   = take;
 
   // ---------------------------------------------------------------------------
   // Read return
@@ -306,6 +315,5 @@ module update_stall
   assign upd_raddr      = rsp_addr_q;
   assign upd_rdata      = rsp_data_q;
   assign held_seen      = held_q;
-  assign hold_full_seen = hold_full_q;
 
 endmodule
