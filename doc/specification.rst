@@ -165,8 +165,10 @@ Capacity        35 requests, counting the port and stall registers ahead of the 
 Held requests leave in transfer order within a slot, one a cycle and ahead of
 any new request. Slots whose head may leave take turns in round robin, and a
 slot that has just released sits out one cycle, because its next head is
-known only after the previous one has left. A late head leaves from the cycle
-after its busy bit falls. An early head, held only because the bank could not
+known only after the previous one has left. The slot choice reads the
+registered ``busy_mask`` beside it rather than the busy bits in the south
+strip, so a late head leaves from the second cycle after its busy bit falls.
+An early head, held only because the bank could not
 take it, may leave while its slot is busy, since a claimed header waits for it.
 
 The decoder claims no header while eight slots are busy or hold late requests.
