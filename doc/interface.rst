@@ -137,10 +137,9 @@ first sampled high at *B* + 1. At most eight books are busy at once.
 
 An updater request for the slot transferred at or before *C* - 1 is earlier than
 the header, and one transferred at *C* or later is later. The claimed header is
-taken by the lowest-numbered free lane at the first edge at which every earlier
-request for its slot is in its bank, held requests included. Later requests
-never extend this wait, and with no earlier request outstanding the header is
-taken at *C*. Later requests are held and made after the rebuild.
+taken by the lowest-numbered free lane once every earlier request for its slot
+is in its bank, held requests included. Later requests never extend this wait,
+and with no earlier request outstanding the header is taken at *C*. Later requests are held and made after the rebuild.
 
 A header that would otherwise wait for ever is handled as follows. These
 cases violate the record rules of Section 3, set a sticky status bit, and
