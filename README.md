@@ -9,31 +9,28 @@ written into a `level_bank` partition of 16 single-port SRAMs, which the
 updater and the consumer also read. The block is built in ASAP7 for 1.0 GHz
 at the slow corner as a top and two hardened partition masters.
 
-The block is not signed off. In this first full pass every level has a
-routed database, a GDS and a full `signoff` run. The lane master signs off
-(`SIGNOFF PASS`, sort_lane-10, rebuilt from synthesis in an empty build
-folder as sort_lane-14 with the same verdict). The bank routes clean
-(level_bank-20), and after a threshold-only ECO on that route its sign-off
-run (level_bank-22) passes 25 checks, routing, DRC, LVS, IR drop and
-clocks among them, and leaves open setup (-37.9 ps on 47 crossbar
-endpoints), one scan input's hold (-5.7 ps at `scan_in[9]`, which has no
-port buffer) and slew. The top, routed on the partitions' routed views,
-ends its 20-pass detailed route with 174 violations at the known
-south-east spot (obr_engine-19); with the same ECO it meets setup at every
-corner (obr_engine-20), and its sign-off run leaves open the router's
-spot with its shorts and DRC markers, hold at the bank's unbuffered scan
-input, slew and clock slew at the spot, port buffers, and IR drop (2.82%
-VDD over the bank, 5.84% VSS at the east channel's trunk buffer). A probe
-of the routed top with the grid of `d69d0ff` removes the east channel's
-peak, and VSS then peaks at 4.15% over the bank. Each miss stands in
-`signoff/pending`.
+The block is not signed off. The memories' setup and hold checks now take
+the 10% derate (55 ps each), and the top's ingress decoder claims a header
+before a lane takes it, so that a steady updater stream cannot stop a
+rebuild, with at most eight books busy and a 35-place hold buffer
+(Interfaces, Sections 6 and 7). The lane, rebuilt on those constraints,
+signs off (`SIGNOFF PASS`, sort_lane-16). The bank, rebuilt on them,
+routes clean (level_bank-23), and its sign-off run passes 25 checks,
+routing, DRC, LVS, IR drop, clocks and port buffers among them, and leaves
+open setup (-149.6 ps on 79 crossbar endpoints at SS, met at TT and FF),
+the hold of one scan-chain pin (-55.2 ps at FF, which the global route
+stage of `4409288` mends in a rebuilt bank) and slew. The top has not been
+laid out on the new RTL: its last routed database, sign-off run and IR
+figures (obr_engine-19 and obr_engine-20b, below and in `signoff/pending`)
+are of the RTL before the claim, on the partitions of level_bank-22 and
+sort_lane-14. Each miss stands in `signoff/pending`.
 
 Revision A1, the metal-only respin with updater aging at the bank arbiters
 and a sticky stall flag, has not been implemented yet: the Makefile builds
 revision A0 only, and no A1 patch, ECO script, sign-off configuration or
 layer comparison exists.
 
-<img src="runs/sort_lane-10.png" width="360" alt="sort_lane routed: register file on the west edge, logic and straps over the core">
+<img src="runs/sort_lane-16.png" width="360" alt="sort_lane routed: register file on the west edge, logic and straps over the core">
 
 ## Targets and measured results
 
@@ -48,7 +45,7 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | Bench runs, coverage | every run passes; 90% of lines and branches | lane 15 of 15 items, top 16 of 16; 100% and 100% | sort_lane-10; CI test command at `72fc7ba` | `172f9b1` RTL |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | lane draw 96.7% and 100% (sort_lane-10); top draw 86.7% and 95.0% (obr_engine-14 sign-off run); bank draw 93.3% and 95.0% after the directed arbitration cases (65.0% in control before, level_bank-16); every remaining survivor argued equivalent (Open items) | sort_lane-10, level_bank-16, obr_engine-14; `signoff run --only lock,design,bench,coverage,mutants` on the bank | `172f9b1` RTL, bench `08318f7` |
 | `sort_lane` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; rebuilt on the current route stage with the same verdict (sort_lane-13, figures in `runs/signoff.csv`) | sort_lane-10, sort_lane-13 | flow `fa7f5f7`, `1cba4e5` |
-| `sort_lane` rebuilt from synthesis in an empty build folder | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; setup +45.8 ps, hold +14.9 ps, IR 0.321% / 0.345%, 0 router violations, 20,503 cells; scan shift 8 of 8 chains | sort_lane-14 | flow `d8fc6ad` |
+| `sort_lane` rebuilt from synthesis in an empty build folder | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable, with the memory check derate; setup +51.5 ps, hold +15.0 ps, IR 0.403%, 0 router violations, 20,499 cells; scan shift 8 of 8 chains; sort_lane-15b passed as well, with one spare reach of 30.1 um | sort_lane-16 (sort_lane-15) | flow `4409288`, constraints `c521a1b` |
 | `sort_lane` setup and hold, func and shift, SS, TT and FF | 0 ps or more | setup +49.1 ps, hold +15.0 ps, 36 of 36 slack items | sort_lane-13 | `1cba4e5` |
 | `sort_lane` DRC, LVS, routing, electrical | clean | pass, 0 router violations; the ECO repaired 151 slew misses with 44 cells | sort_lane-10 | |
 | `sort_lane` static IR drop | at most 0.5% a rail | 0.321% VDD, 0.345% VSS | sort_lane-10 | `563d0c7` grid |
@@ -63,12 +60,12 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `obr_engine` global route | no overflow | 0 overflows; after repair setup +10.6 ps, hold +14.8 ps, 23,182 cells, 0 overflows (obr_engine-11: -40.7 ps) | obr_engine-12 run b | `7f0ecf5` |
 | `obr_engine` on level_bank-15's early views | 0 violations; 0 ps | placement +38.9 ps; global route +10.0 / +13.1 ps, 0 overflows; detailed route 712 violations after pass 14, nearly all at x 240 to 280 um in the south strip (86 to 91% fill); capped at 12 passes, extracted func setup -101.0 ps, hold -44.0 ps with 794 left; a 70% fill cap on the moved cells read -71.9 ps at placement and was withdrawn | obr_engine-13 | `2552fa1` |
 | `obr_engine` detailed route and final database | 0 violations; 0 ps | with the decoder's logic moved south: 7 router violations from the 32nd pass to the 43rd, stopped, no routed database (obr_engine-12 run b, `7f0ecf5`); before the move: 0 router violations, extracted func setup -161.3 ps, hold +5.3 ps, and the ECO left 3,065 router violations (obr_engine-11 run c, `a83ed50`) | obr_engine-12, obr_engine-11 | |
-| SLVT share | at most 28% of cells | lane 7.5% (sort_lane-10); bank 13.2% after the threshold-only ECO (level_bank-22); top 5.1% after it (obr_engine-20), 4.3% before (obr_engine-19) | `make layout-figures` on each routed database | `7805550` for the ECO stage |
-| Spares | at least 2% of area, every point within 30 um | lane 2.97% / 30.0 um (sort_lane-10); bank 2.66% / 22.4 um (level_bank-22); top 3.55% / 14.3 um (obr_engine-20), all routed | `make layout-figures` on each routed database | |
-| Utilization | 56% at the start | lane 60.7% routed (sort_lane-10); bank 55.9% planned, 60.4% placed (level_bank-13), 68.1% routed (level_bank-22); top 13.9% of the die routed, its strips' starting figure held by `check_floorplan` (obr_engine-20) | `make layout-figures` | |
+| SLVT share | at most 28% of cells | lane 7.5% (sort_lane-16); bank 13.9% after the threshold-only ECO (level_bank-23); top 5.1% after it (obr_engine-20), on the RTL before the claim | `make layout-figures` on each routed database | `7805550` for the ECO stage |
+| Spares | at least 2% of area, every point within 30 um | lane 3.15% / 20.1 um (sort_lane-16; 30.1 um on the coarser grid of sort_lane-15); bank 2.65% / 22.3 um (level_bank-23); top 3.55% / 14.3 um (obr_engine-20), all routed | `make layout-figures` on each routed database | `9cc1fe5` lane grid |
+| Utilization | 56% at the start | lane 60.7% routed (sort_lane-16); bank 55.9% planned, 60.7% placed, 68.5% routed (level_bank-23); top 13.9% of the die routed, its strips' starting figure held by `check_floorplan` (obr_engine-20) | `make layout-figures` | |
 | Scan chains | at most 600 flops and one clock a chain | lane 8 x 407-417, bank 10 x 554-570, top 9 x 540-586 (7 with north-edge ports) and 1 x 55 on `reg_clk` | stitch reports of sort_lane-10, level_bank-07, obr_engine-08 | |
-| Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (sort_lane-14); bank 10 of 10 on its final netlist (level_bank-22); top 52 of 52 through every level's final netlist (obr_engine-19 and obr_engine-20) | `make scan-shift` | |
-| Total placed cells | about 125,000 | 4 x 20,503 + 34,527 + 23,474 = 140,013 (every level routed) | sort_lane-14, level_bank-22, obr_engine-20b | |
+| Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (sort_lane-16); bank 10 of 10 on its final netlist (level_bank-23); top 52 of 52 through every level's final netlist (obr_engine-20, on the RTL before the claim) | `make scan-shift` | |
+| Total placed cells | about 125,000 | 4 x 20,499 + 34,859 + 23,474 = 140,329 (the top's figure is obr_engine-20b's, on the RTL before the claim) | sort_lane-16, level_bank-23, obr_engine-20b | |
 | `level_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; failed: lvs (170 shorts), routing (3,049 markers), drc (136 markers on 51 of 252 windows), electrical (1,386 slew misses, 3 ports without a buffer), slack, ir, mutants (control 65%, since mended by the bench) | level_bank-16 | flow of `c07386f`, route stage `513effa` |
 | `level_bank` setup and hold, sign-off | 0 ps or more | func setup -137.7 ps at SS (882 endpoints), hold -47.2 ps at FF (`cons_req_addr[7]`); shift setup +7,128 ps, hold -47.2 ps; the ECO stage's repair reached -55.5 / -8.0 ps but its incremental global route did not end (level_bank-17) | level_bank-16 | |
 | `level_bank` static IR drop | at most 0.5% a rail | 1.03% VDD, 0.80% VSS, at the clock tree's buffers in the centre spine | level_bank-16 | |
@@ -91,6 +88,9 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `level_bank` threshold-only ECO on the routed database, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, routing, DRC, LVS, IR drop (0.345%) and clocks (latency 324.0 ps, skew 86.6 ps, port skew 42.2 ps, clock slew 44.6 ps) among them; 3,646 cells one or two flavours faster; open: setup -37.9 ps at SS on 47 endpoints (+43.4 ps TT, +75.8 ps FF; -125.3 ps before), hold -5.7 ps at SS at `scan_in[9]` and -0.3 ps at FF at one scan input, 1,305 slew misses at SS and one capacitance miss, record; scan shift 10 of 10 chains; SLVT 13.2%, spares 2.66% / 22.4 um, utilization 68.1% | level_bank-22 | `7805550` ECO stage on level_bank-20 |
 | `obr_engine` threshold-only ECO on the routed top, sign-off | SIGNOFF PASS | 314 cells faster; setup met at SS, TT and FF (flow's figure +10.2 ps at SS, -102.8 ps before); sign-off (obr_engine-20b) SIGNOFF OPEN, 21 checks passed; setup +10.2 ps SS, +175.7 ps TT, +240.6 ps FF, shift +545.8 ps; open: routing (168), LVS (16 shorts), DRC (16 markers), slack (hold -20.5 ps at SS at `scan_in[51]` into the bank's `scan_in[9]`, -5.2 ps at FF on 6 endpoints), electrical (304 slew misses, 85 ports without a buffer), clocks (slew 161.9 ps at TT), IR (2.82% VDD, 5.84% VSS), levels (level_bank-22 is OPEN), record; power 160.9 mW; the first run, started before level_bank-22 ended, counted no bank power and is void | obr_engine-20 | `7805550` ECO stage on obr_engine-19 |
 | Top grid of `d69d0ff` on the routed top (probe) | 2.5% a rail | VDD 2.82%, VSS 4.15%, both over the bank's centre (177.3, 108.0 um); the east channel's VSS peak (5.84% on the old grid, obr_engine-20b) is gone (obr_engine-19's routed database with its grid rebuilt, `signoff run --only ir`; signal wires not checked against the moved M5 stripes) | obr_engine-19 grid probe | `d69d0ff` grid |
+| `level_bank` rebuilt with the memory check derate, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, routing (0 violations after 20 passes, 1 h 25 min on 7 threads), DRC, LVS, IR drop (0.348%), clocks (latency 329.1 ps, skew 80.8 ps) and port buffers among them; open: setup -149.6 ps at SS on 79 crossbar endpoints (+7.5 ps TT, +39.9 ps FF; global route -124.0 ps against level_bank-20's -61.5 ps), hold -55.2 ps at FF at one SI pin, 1,255 slew misses and one capacitance miss at SS, record; 34,859 cells | level_bank-23 | flow of `9142985`, constraints `c521a1b` |
+| `level_bank` hold at an SI pin that repair leaves (RSZ-0064) | 0 ps | delay cells in front of the pin at the global route stage: -48.8 to +10.2 ps with 7 cells, setup -82.3 ps, 0 overflows; not yet routed | level_bank-23 trial b2 | `4409288` |
+| Detailed router on a routed database with guides on 28 nets only | the other wires kept | 19,601 of 19,601 other nets rewritten, 20 minutes on the lane: no incremental patch, so the bank and the top keep the threshold-only ECO | eco-route-probe | |
 | Revision A1 setup and hold, both modes | 0 ps or more | open: A1 not implemented | none | |
 | Revision A1 layers | only metal and via layers changed (empty layer XOR against A0) | open: A1 not implemented | none | |
 | Revision A1 changes | every change built from spares | open: A1 not implemented | none | |
@@ -115,23 +115,43 @@ route (level_bank-13); it was 345.76 x 217.08 um, 75,058 um2, in run
 obr_engine-05. One change followed, at commit `172f9b1`: the decoder opens
 a lane-word clock gate on a chosen word rather than on its go decision,
 which obr_engine-05 showed 275 ps short of the gate's setup after repair.
+A third change, merged at `d75d4e5`, answers two failing bench cases: a
+steady updater stream to one slot held its header for ever, and the racing
+requests of eight busy books filled the hold buffer. The decoder now claims
+a header and sets its busy bit before a lane takes it, claims none while
+eight slots are busy or hold late requests, and the hold buffer has 35
+places (Interfaces, Sections 6 and 7; runs `upd_stream` and `race_fill`).
+The top's synthesized netlist grew from 16,845 to 19,261 cells and from
+5,054 to 5,459 scan flops.
 
 ## Open items
 
-- `level_bank`: the bank routes clean (level_bank-20), and the ECO stage's
-  threshold-only patch on that route (level_bank-22) brings setup from
-  -125.3 to -37.9 ps (47 endpoints), where the remaining crossbar paths'
-  cells are SLVT already and the misses lie in wires and weak drivers
-  (a BUFx3 driving 58 fF over ten loads). These, the 1,305 slew misses
-  at SS and one capacitance miss need new cells and therefore routing.
-  `scan_in[9]` meets a flop with no port buffer (hold -5.7 ps at SS);
-  stitching adds one from `e063572`, so a rebuilt bank has it. A hold
-  miss of 0.3 ps at FF at one scan input is new in level_bank-22. The
-  record check compares against level_bank-16 until a run signs off.
+- The top has not been laid out on the RTL of `d75d4e5` (claim, busy
+  limit, 35-place hold buffer). Its flow on the partitions' tree-stage
+  views placed it at -39.1 ps in a trial, on decoder paths from the claim
+  register to the lanes' record registers; every top figure below is of
+  the RTL before the claim. The top's 5,459 scan flops leave little room
+  in its nine core-clock chains of at most 600 flops, and the stitch of a
+  built top has not confirmed that they fit.
+- The bank's protocol models (Bank Protocol Models, Section 6) keep the
+  header wait on every transferred request; they have not been run with
+  the claim.
+- `level_bank`: the rebuilt bank routes clean (level_bank-23), and after
+  the threshold-only ECO setup misses by 149.6 ps on 79 crossbar endpoints
+  at SS (level_bank-22 missed by 37.9 ps on 47): its global route stage
+  ended at -124.0 ps where level_bank-20's ended at -61.5 ps, and the worst
+  path ends in an OAI21x1 driving 31.5 fF with the capture clock 79 ps
+  early. These misses, 1,255 slew misses and one capacitance miss need
+  new cells and therefore routing. The hold of one SI pin (-55.2 ps at FF)
+  is mended at the global route stage from `4409288` (trial b2, +10.2 ps),
+  which the routed bank does not have. The record check compares against
+  level_bank-16 until a run signs off.
 - The ECO stage's full patch (repair with new cells) reroutes the whole
   level from its guides: on the bank 48,755 violations after pass 0 and
-  416 after pass 15 in almost six hours (level_bank-21). So the bank and
-  the top take the threshold-only patch (`eco_settings.tcl`), which
+  416 after pass 15 in almost six hours (level_bank-21). With guides on
+  28 changed nets only, the router still rewrote every other net of the
+  lane (eco-route-probe). So the bank and the top take the threshold-only
+  patch (`eco_settings.tcl`), which
   keeps every wire. A hold pass of slower flavours broke the session's
   setup figure (-5,201 ps) and was withdrawn, cause not traced.
 - `obr_engine`: the detailed route ends its 20-pass cap with 174
@@ -150,7 +170,10 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
   port buffering passes over inputs that meet only flops, which counts a
   scan flop as a register; sign-off counts its mux as logic. Stitching
   buffers the scan inputs from `e063572`; the reset inputs need the
-  same, and no routed top has either yet.
+  same, and no routed top has either yet. Buffering every input that
+  meets a scan flop's D also buffered `scan_en` and 405 of the bank's
+  register inputs, which sign-off passes, and stopped the tree stage's
+  scan check; it was withdrawn (`0bf69e1`).
 - `obr_engine` IR drop: on the grid before `d69d0ff`, VDD drops 2.82% over
   the bank's centre and VSS 5.84% at the column 3 trunk buffer in the east
   channel (obr_engine-20b). The same routed top with its grid rebuilt at
@@ -171,12 +194,12 @@ which obr_engine-05 showed 275 ps short of the gate's setup after repair.
   leaving 3,065 router violations (obr_engine-11); the router also
   rewires clock root nets, so that patch is not fit for a metal-only
   respin. The threshold-only patch changes no metal.
-- Each scan input takes a port buffer at stitching from `e063572` (lane
-  tree stage on sort_lane-14's placement: 8 chains traced, +57.0 / +14.2
-  ps); no level has been routed with it yet.
+- Each scan input takes a port buffer at stitching from `e063572`; the
+  rebuilt lane and bank have it, and the bank's port buffer check passes
+  (level_bank-23).
 - `make signoff` from a clean checkout has not been run to its end: the
-  bank's detailed route alone takes 2 h 45 min and the top's 4 h 30 min
-  on 7 and 8 threads, past a session's length with the rest.
+  bank's detailed route takes 1 h 25 min to 2 h 45 min on 7 threads and
+  the top's 4 h 30 min on 8, past a session's length with the rest.
 - Mutant survivors at `72fc7ba` (`signoff run --only
   lock,design,bench,coverage,mutants`, 26 of 30 and 19 of 20 in the top's
   draw): each is argued equivalent under legal stimulus, none proved by the
