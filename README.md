@@ -91,6 +91,7 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `level_bank` rebuilt with the memory check derate, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, routing (0 violations after 20 passes, 1 h 25 min on 7 threads), DRC, LVS, IR drop (0.348%), clocks (latency 329.1 ps, skew 80.8 ps) and port buffers among them; open: setup -149.6 ps at SS on 79 crossbar endpoints (+7.5 ps TT, +39.9 ps FF; global route -124.0 ps against level_bank-20's -61.5 ps), hold -55.2 ps at FF at one SI pin, 1,255 slew misses and one capacitance miss at SS, record; 34,859 cells | level_bank-23 | flow of `9142985`, constraints `c521a1b` |
 | `level_bank` hold at an SI pin that repair leaves (RSZ-0064) | 0 ps | delay cells in front of the pin at the global route stage: -48.8 to +10.2 ps with 7 cells, setup -82.3 ps, 0 overflows; not yet routed | level_bank-23 trial b2 | `4409288` |
 | Detailed router on a routed database with guides on 28 nets only | the other wires kept | 19,601 of 19,601 other nets rewritten, 20 minutes on the lane: no incremental patch, so the bank and the top keep the threshold-only ECO | eco-route-probe | |
+| `obr_engine` on the RTL with the claim | 0 ps; chains of at most 600 flops | synthesis 19,261 cells, 5,459 scan flops; placement -39.1 ps (TNS -56.3 ps) inside the decoder, -134.7 ps on the claim's first RTL; tree stage stopped at the stitch, 1,369 south-edge flops for 2 ports, about 5,518 core-clock flops for 9 chains | obr_engine-21 | `d75d4e5` RTL |
 | Revision A1 setup and hold, both modes | 0 ps or more | open: A1 not implemented | none | |
 | Revision A1 layers | only metal and via layers changed (empty layer XOR against A0) | open: A1 not implemented | none | |
 | Revision A1 changes | every change built from spares | open: A1 not implemented | none | |
@@ -130,9 +131,11 @@ The top's synthesized netlist grew from 16,845 to 19,261 cells and from
   limit, 35-place hold buffer). Its flow on the partitions' tree-stage
   views placed it at -39.1 ps in a trial, on decoder paths from the claim
   register to the lanes' record registers; every top figure below is of
-  the RTL before the claim. The top's 5,459 scan flops leave little room
-  in its nine core-clock chains of at most 600 flops, and the stitch of a
-  built top has not confirmed that they fit.
+  the RTL before the claim. The tree stage's stitch stops (obr_engine-21):
+  with its 114 spare flops the top has about 5,518 core-clock flops, and
+  its nine core-clock chains of at most 600 flops hold 5,238 at the
+  stitch's 97% fill. The top needs an eleventh chain, a scan port pair
+  more, which changes its pins and the bit map of Interfaces, Section 12.
 - The bank's protocol models (Bank Protocol Models, Section 6) keep the
   header wait on every transferred request; they have not been run with
   the claim.
