@@ -158,7 +158,8 @@ Entries         35 requests of 77 bits (write, address, data), each with its ran
                 cycle ahead.
 Slot counts     A count of held requests for each slot, with flags for a count of one and
                 of more than zero, and flags for an early head and for any late entry
-Release stage   One register holding the slot chosen for the next release
+Release stage   Registers holding the slot chosen for the next release and that slot's
+                head entry
 Capacity        35 requests, counting the port and stall registers ahead of the buffer
 ==============  ===========================================================================
 
@@ -175,8 +176,10 @@ The decoder claims no header while eight slots are busy or hold late requests.
 A book stays busy after its lane's ``book_freed`` pulse until its last words
 are in the banks, so without this bound a lane could hold a third busy book
 (twelve busy bits were seen at once under bank contention). The bound is a
-registered flag built from registers only, which counts a claim at its edge
-and a falling slot until the edge after it falls. An updater that keeps the
+popcount of the decoder's registered per-slot claimable bits, with the
+claim counted at its edge. A slot counts from its claim until the edge after
+its busy bit has fallen and its last late request has left, so the count is
+never low. An updater that keeps the
 rule of Interfaces, Section 7 sends at most four racing requests to a newly
 busy slot (edges *C* to *C* + 3). Eight books then hold at most 32 late
 requests, and with an idle slot's requests in the port and stall registers
