@@ -19,7 +19,8 @@ routes clean (level_bank-23), and its sign-off run passes 25 checks,
 routing, DRC, LVS, IR drop, clocks and port buffers among them, and leaves
 open setup (-149.6 ps on 79 crossbar endpoints at SS, met at TT and FF),
 the hold of one scan-chain pin (-55.2 ps at FF, which the global route
-stage of `4409288` mends in a rebuilt bank) and slew. The top has not been
+stage of `4409288` mends: level_bank-24, routed from it, meets hold) and
+slew. The top has not been
 laid out on the new RTL: its last routed database, sign-off run and IR
 figures (obr_engine-19 and obr_engine-20b, below and in `signoff/pending`)
 are of the RTL before the claim, on the partitions of level_bank-22 and
@@ -90,6 +91,7 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | Top grid of `d69d0ff` on the routed top (probe) | 2.5% a rail | VDD 2.82%, VSS 4.15%, both over the bank's centre (177.3, 108.0 um); the east channel's VSS peak (5.84% on the old grid, obr_engine-20b) is gone (obr_engine-19's routed database with its grid rebuilt, `signoff run --only ir`; signal wires not checked against the moved M5 stripes) | obr_engine-19 grid probe | `d69d0ff` grid |
 | `level_bank` rebuilt with the memory check derate, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, routing (0 violations after 20 passes, 1 h 25 min on 7 threads), DRC, LVS, IR drop (0.348%), clocks (latency 329.1 ps, skew 80.8 ps) and port buffers among them; open: setup -149.6 ps at SS on 79 crossbar endpoints (+7.5 ps TT, +39.9 ps FF; global route -124.0 ps against level_bank-20's -61.5 ps), hold -55.2 ps at FF at one SI pin, 1,255 slew misses and one capacitance miss at SS, record; 34,859 cells | level_bank-23 | flow of `9142985`, constraints `c521a1b` |
 | `level_bank` hold at an SI pin that repair leaves (RSZ-0064) | 0 ps | delay cells in front of the pin at the global route stage: -48.8 to +10.2 ps with 7 cells, setup -82.3 ps, 0 overflows; not yet routed | level_bank-23 trial b2 | `4409288` |
+| `level_bank` routed from the hold-pin global route, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed; hold met (+5.7 ps); open: setup -150.5 ps at SS on 194 crossbar endpoints (+7.6 ps TT, +38.5 ps FF), 1,095 slew misses and one capacitance miss at SS, record; 0 router violations after 17 passes (1 h 14 min on 6 threads); views not written | level_bank-24 | `4409288` global route stage |
 | Detailed router on a routed database with guides on 28 nets only | the other wires kept | 19,601 of 19,601 other nets rewritten, 20 minutes on the lane: no incremental patch, so the bank and the top keep the threshold-only ECO | eco-route-probe | |
 | `obr_engine` on the RTL with the claim | 0 ps; chains of at most 600 flops | synthesis 19,261 cells, 5,459 scan flops; placement -39.1 ps (TNS -56.3 ps) inside the decoder, -134.7 ps on the claim's first RTL; tree stage stopped at the stitch, 1,369 south-edge flops for 2 ports, about 5,518 core-clock flops for 9 chains | obr_engine-21 | `d75d4e5` RTL |
 | Revision A1 setup and hold, both modes | 0 ps or more | open: A1 not implemented | none | |
@@ -147,8 +149,10 @@ The top's synthesized netlist grew from 16,845 to 19,261 cells and from
   early. These misses, 1,255 slew misses and one capacitance miss need
   new cells and therefore routing. The hold of one SI pin (-55.2 ps at FF)
   is mended at the global route stage from `4409288` (trial b2, +10.2 ps),
-  which the routed bank does not have. The record check compares against
-  level_bank-16 until a run signs off.
+  which the routed bank does not have; routed from that stage, the bank
+  meets hold (level_bank-24, +5.7 ps) and keeps setup at -150.5 ps on 194
+  endpoints. The record check compares against level_bank-16 until a run
+  signs off.
 - The ECO stage's full patch (repair with new cells) reroutes the whole
   level from its guides: on the bank 48,755 violations after pass 0 and
   416 after pass 15 in almost six hours (level_bank-21). With guides on
