@@ -2444,7 +2444,11 @@ module obr_tb;
   // ==========================================================================
   // The header goes out in the cycle after the write is transferred, while
   // three other books keep the lanes writing and the consumer holds the
-  // word's bank, so the write reaches its bank late.
+  // word's bank, so the write reaches its bank late. In the last case the
+  // write for slot 15 queues behind writes of settled slots to the same
+  // bank, which the bank's one updater request at a time lets through only
+  // in the consumer's free cycles, so it is still on its way when the lane
+  // writes the level.
   task automatic run_upd_race();
     obr_book              books[$];
     obr_book              book;
@@ -2454,34 +2458,65 @@ module obr_tb;
     int                   level;
     logic [ADDR_BITS-1:0] target;
     upd_request_t         request;
-    int                   levels[8];
+    int                   levels[9];
 
     for (int index = 0; index < 8; index++) begin
       books.push_back(near_full_book(index));
     end
     rebuild(books, "upd_race setup", 6000);
-    levels = '{0, 1, 17, DEPTH - 1, 0, 5, 2, DEPTH / 2};
+    levels = '{0, 1, 17, DEPTH - 1, 0, 5, 2, DEPTH / 2, 0};
 
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < 9; index++) begin
       errors_before = board.errors;
-      slot   = index;
+      slot   = index < 8 ? index : 15;
       side   = index % 2;
       level  = levels[index];
-      book   = index < 4 ? full_book(slot) : make_book(slot, side == 0 ? 0 : DEPTH, 8, 100);
+      if (index < 4) begin
+        book = full_book(slot);
+      end else if (index < 8) begin
+        book = make_book(slot, side == 0 ? 0 : DEPTH, 8, 100);
+      end else begin
+        book = make_book(slot, 1, 8, 100);
+      end
       target = level_address(slot, side, level);
 
-      for (int other = 0; other < 3; other++) begin
-        host_add_book(full_book(8 + 3 * index + other));
+      if (index < 8) begin
+        for (int other = 0; other < 3; other++) begin
+          host_add_book(full_book(8 + 3 * index + other));
+        end
+        while (busy_mask == '0) begin
+          @(posedge core_clk);
+        end
+        cycles(DEPTH + 10);
+      end else begin
+        // lane writes backed up behind the consumer
+        cons_random_slots = 32'hffff_ff00;
+        cons_poll_bank    = bank_of_address(target);
+        for (int other = 0; other < 3; other++) begin
+          host_add_book(full_book(16 + other));
+        end
+        while (host_items.size() != 0 || open_streams() >= host_open_limit) begin
+          @(posedge core_clk);
+        end
+        cycles(60);
       end
-      while (busy_mask == '0) begin
-        @(posedge core_clk);
-      end
-      cycles(DEPTH + 10);
 
       cons_random_slots = 32'hffff_ff00;
       cons_poll_bank    = bank_of_address(target);
       host_hold_open    = 1'b1;
       host_add_book(book);
+      // queue ahead on the same bank
+      if (index == 8) begin
+        for (int ahead = 0; ahead < 5; ahead++) begin
+          request.write        = 1'b1;
+          request.address      = address_in_bank(bank_of_address(target), ahead, 0);
+          request.data         = random_word();
+          request.obey         = 1'b1;
+          request.racing       = 1'b0;
+          request.release_host = 1'b0;
+          upd_script.push_back(request);
+        end
+      end
       request.write        = 1'b1;
       request.address      = target;
       request.data         = random_word();
