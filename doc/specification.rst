@@ -1163,7 +1163,8 @@ Run              Checks
 ``host_errors``  Out-of-range end marker, ``DEPTH`` + 1 levels, orphan level, fifth open
                  book, restart of an open book, and the ``STATUS`` bits
 ``upd_race``     An updater write transferred just before its slot's header lands before
-                 the rebuilt level
+                 the rebuilt level, also when it is held on its way to a bank that the
+                 consumer and lane writes keep busy
 ``upd_stream``   A header whose slot gets an updater request every 1 to 8 edges is claimed
                  within 24 edges, and six books behind it follow
 ``race_fill``    Eight busy books, each raced from *C* to *C* + 3, leave ``upd_ready`` high

@@ -138,6 +138,12 @@ The top's synthesized netlist grew from 16,845 to 19,261 cells and from
   its nine core-clock chains of at most 600 flops hold 5,238 at the
   stitch's 97% fill. The top needs an eleventh chain, a scan port pair
   more, which changes its pins and the bit map of Interfaces, Section 12.
+- Bench weaknesses: the case of `upd_race` that catches a lost in-flight
+  record of slot 15 (a write held about 30 edges on its way to bank 14)
+  rests on fixed waits, and catches that mutant at 3 of 7 wait lengths
+  tried; `upd_stream`'s 24-edge bound hardly tests the wait for earlier
+  requests, which only the order checks see; the dispatch-order cases
+  still wait a fixed 40 cycles after marking words.
 - The bank's protocol models (Bank Protocol Models, Section 6) keep the
   header wait on every transferred request; they have not been run with
   the claim.
