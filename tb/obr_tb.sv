@@ -2458,18 +2458,21 @@ module obr_tb;
     int                   level;
     logic [ADDR_BITS-1:0] target;
     upd_request_t         request;
-    int                   levels[9];
+    int                   levels[40];
+    int                   waits[4];
 
     for (int index = 0; index < 8; index++) begin
       books.push_back(near_full_book(index));
     end
     rebuild(books, "upd_race setup", 6000);
-    levels = '{0, 1, 17, DEPTH - 1, 0, 5, 2, DEPTH / 2, 0};
+    levels = '{default: 0};
+    levels[0:7] = '{0, 1, 17, DEPTH - 1, 0, 5, 2, DEPTH / 2};
+    waits = '{50, 58, 60, 62};
 
-    for (int index = 0; index < 9; index++) begin
+    for (int index = 0; index < 40; index++) begin
       errors_before = board.errors;
       slot   = index < 8 ? index : 15;
-      side   = index % 2;
+      side   = index < 8 ? index % 2 : 0;
       level  = levels[index];
       if (index < 4) begin
         book = full_book(slot);
@@ -2489,6 +2492,22 @@ module obr_tb;
         end
         cycles(DEPTH + 10);
       end else begin
+        // Writes to a settled slot in another bank move the in-flight
+        // queue's write index on by one a repeat, so that the write for
+        // slot 15 sits in each of its eight entries in turn, after each of
+        // four waits. Whether the write is still on its way when the lane
+        // writes the level depends on the exact cycle.
+        for (int shift = 0; shift < (index - 8) % 8; shift++) begin
+          request.write        = 1'b1;
+          request.address      = level_address(0, 0, 5);
+          request.data         = random_word();
+          request.obey         = 1'b1;
+          request.racing       = 1'b0;
+          request.release_host = 1'b0;
+          upd_script.push_back(request);
+        end
+        wait_updater_idle();
+
         // lane writes backed up behind the consumer
         cons_random_slots = 32'hffff_ff00;
         cons_poll_bank    = bank_of_address(target);
@@ -2498,7 +2517,7 @@ module obr_tb;
         while (host_items.size() != 0 || open_streams() >= host_open_limit) begin
           @(posedge core_clk);
         end
-        cycles(60);
+        cycles(waits[(index - 8) / 8]);
       end
 
       cons_random_slots = 32'hffff_ff00;
@@ -2506,7 +2525,7 @@ module obr_tb;
       host_hold_open    = 1'b1;
       host_add_book(book);
       // queue ahead on the same bank
-      if (index == 8) begin
+      if (index >= 8) begin
         for (int ahead = 0; ahead < 5; ahead++) begin
           request.write        = 1'b1;
           request.address      = address_in_bank(bank_of_address(target), ahead, 0);
