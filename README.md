@@ -42,9 +42,9 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Rebuild rate, workload run | at least 3.0 levels per cycle | 3.127 | sort_lane-10 (bench of the sign-off run); `scripts/rebuild_rate` gives the same | `172f9b1` RTL |
-| Bench runs, coverage | every run passes; 90% of lines and branches | lane 15 of 15 items, top 16 of 16; 100% and 100% | sort_lane-10; CI test command at `72fc7ba` | `172f9b1` RTL |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | lane draw 96.7% and 100% (sort_lane-10); top draw 86.7% and 95.0% (obr_engine-14 sign-off run); bank draw 93.3% and 95.0% after the directed arbitration cases (65.0% in control before, level_bank-16); every remaining survivor argued equivalent (Open items) | sort_lane-10, level_bank-16, obr_engine-14; `signoff run --only lock,design,bench,coverage,mutants` on the bank | `172f9b1` RTL, bench `08318f7` |
+| Rebuild rate, workload run | at least 3.0 levels per cycle | 3.127 on the RTL with the claim (bench of the test command and of the sign-off runs; `make rebuild-rate` in CI gives the same) | test command at `3a53070`; sort_lane-16, level_bank-23 | `d75d4e5` RTL |
+| Bench runs, coverage | every run passes; 90% of lines and branches | 16 of 16 items (12 entries holding 14 runs, `upd_stream` and `race_fill` among them); 100% of lines and 100% of branches | `signoff run --only lock,design,bench,coverage,mutants` at `3a53070` | `d75d4e5` RTL, bench `3a53070` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | top draw 86.7% (26 of 30) and 95.0% (19 of 20) on the RTL with the claim, after the `upd_race` repeats that catch a lost in-flight record of slot 15; lane draw 96.7% and 100% (sort_lane-16); bank draw 90.0% and 95.0% (level_bank-23, on the bench before the repeats); every remaining survivor of the top's draw argued equivalent (Open items) | test command at `3a53070`, sort_lane-16, level_bank-23 | `d75d4e5` RTL, bench `3a53070` |
 | `sort_lane` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; rebuilt on the current route stage with the same verdict (sort_lane-13, figures in `runs/signoff.csv`) | sort_lane-10, sort_lane-13 | flow `fa7f5f7`, `1cba4e5` |
 | `sort_lane` rebuilt from synthesis in an empty build folder | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable, with the memory check derate; setup +51.5 ps, hold +15.0 ps, IR 0.403%, 0 router violations, 20,499 cells; scan shift 8 of 8 chains; sort_lane-15b passed as well, with one spare reach of 30.1 um | sort_lane-16 (sort_lane-15) | flow `4409288`, constraints `c521a1b` |
 | `sort_lane` setup and hold, func and shift, SS, TT and FF | 0 ps or more | setup +49.1 ps, hold +15.0 ps, 36 of 36 slack items | sort_lane-13 | `1cba4e5` |
@@ -213,10 +213,10 @@ The top's synthesized netlist grew from 16,845 to 19,261 cells and from
 - `make signoff` from a clean checkout has not been run to its end: the
   bank's detailed route takes 1 h 25 min to 2 h 45 min on 7 threads and
   the top's 4 h 30 min on 8, past a session's length with the rest.
-- Mutant survivors at `72fc7ba` (`signoff run --only
+- Mutant survivors at `3a53070` (`signoff run --only
   lock,design,bench,coverage,mutants`, 26 of 30 and 19 of 20 in the top's
-  draw): each is argued equivalent under legal stimulus, none proved by the
-  tool. The conversion buffer's reset term (in the lane's draw too) adds one
+  draw; one more survivor would miss the bar): each is argued equivalent under legal
+  stimulus, none proved by the tool. The conversion buffer's reset term (in the lane's draw too) adds one
   write of a lost level's word that every later read overwrites first. The
   consumer's return-gate enable differs only after a core reset shorter than
   the four cycles of interface Section 10 (seen with a one-cycle pulse in a
