@@ -102,8 +102,7 @@ module ingress_decoder
   logic    [SLOTS-1:0]                        queued_q;
   logic    [5:0]                              books_counted;
   logic                                       busy_full_q;
-  logic    [SLOTS-1:0]                        claim_blocked;
-  logic    [SLOTS-1:0]                        take_blocked;
+  logic                                       claim_room;
   logic                                       port_open;
   logic                                       header_claimed_q;
   logic    [LANES-1:0]                        free_lane;
@@ -120,6 +119,8 @@ module ingress_decoder
   logic    [RECORDS-1:0]                      orphan;
   logic    [RECORDS-1:0]                      level_clear;
   logic    [RECORDS-1:0]                      abort_clear;
+  logic    [RECORDS-1:0]                      record_claimable;
+  logic    [RECORDS-1:0]                      record_queued;
   logic    [RECORDS-1:0]                      claim_clear;
   logic    [RECORDS-1:0]                      header_clear;
   logic    [RECORDS-1:0]                      passes;
@@ -329,9 +330,8 @@ module ingress_decoder
     end
   end
 
-  assign claim_blocked = ~claimable_q | {SLOTS{busy_full_q}};
-  assign take_blocked  = queued_q | ({SLOTS{!header_claimed_q}} & claim_blocked);
-  assign port_open     = port_valid_q && !header_claimed_q;
+  assign claim_room = !header_claimed_q && !busy_full_q && free_lane != '0;
+  assign port_open  = port_valid_q && !header_claimed_q;
 
   // ---------------------------------------------------------------------------
   // Record decisions
@@ -348,15 +348,17 @@ module ingress_decoder
   // transferred from the claim edge on see the busy bit and are held as late,
   // so the port flop is not looked at once the header is claimed.
   always_comb begin
-    // book and port lookups
+    // book, port and slot lookups
     for (int r = 0; r < RECORDS; r++) begin
       for (int l = 0; l < LANES; l++) begin
         open_match[r][l] = open_valid_q[l] && open_slot_q[l] == beat_q[r].slot;
       end
-      port_match[r] = port_open && port_slot_q == beat_q[r].slot;
-      is_level[r]   = pending_q[r] && !beat_q[r].header;
-      is_header[r]  = pending_q[r] && beat_q[r].header;
-      has_book[r]   = |open_match[r];
+      port_match[r]       = port_open && port_slot_q == beat_q[r].slot;
+      record_claimable[r] = claimable_q[beat_q[r].slot];
+      record_queued[r]    = queued_q[beat_q[r].slot];
+      is_level[r]         = pending_q[r] && !beat_q[r].header;
+      is_header[r]        = pending_q[r] && beat_q[r].header;
+      has_book[r]         = |open_match[r];
     end
 
     // lanes wanted by earlier records
@@ -372,8 +374,9 @@ module ingress_decoder
       orphan[r]       = is_level[r] && !has_book[r];
       level_clear[r]  = |(open_match[r] & rec_ready_q & ~claimed_before[r]);
       abort_clear[r]  = |(abort_lane[r] & rec_ready_q);
-      claim_clear[r]  = !header_claimed_q && !has_book[r] && !claim_blocked[beat_q[r].slot] && free_lane != '0;
-      header_clear[r] = !has_book[r] && !take_blocked[beat_q[r].slot] && !port_match[r] && free_lane != '0;
+      claim_clear[r]  = claim_room && !has_book[r] && record_claimable[r];
+      header_clear[r] = (header_claimed_q || claim_clear[r]) && !has_book[r] && !record_queued[r]
+                     && !port_match[r] && free_lane != '0;
       passes[r]       = !pending_q[r] || orphan[r] || (is_level[r] && level_clear[r]);
     end
 
