@@ -26,6 +26,7 @@ module ingress_decoder
   input  logic [SLOTS-1:0]                    slot_late,
   input  logic                                port_take,
   input  logic [SLOT_BITS-1:0]                upd_slot,
+  output logic                                port_busy,
   output logic                                claim_valid,
   output logic [SLOT_BITS-1:0]                claim_slot,
 
@@ -263,7 +264,8 @@ module ingress_decoder
   // The slot of each updater request is also taken here from the pins, at the
   // edge where the stall's port flop takes it. The crossing from the north
   // edge then falls on the input path, which has about half a cycle to
-  // spare, and not on the claim and take decisions.
+  // spare, and not on the claim and take decisions. The stall's busy lookup
+  // is made here too, so that one bit crosses the die and not the busy bits.
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       port_valid_q <= 1'b0;
@@ -275,6 +277,8 @@ module ingress_decoder
   always_ff @(posedge core_clk) begin
     port_slot_q <= upd_slot;
   end
+
+  assign port_busy = busy[port_slot_q];
 
   // ---------------------------------------------------------------------------
   // Slot views for the claim and the take

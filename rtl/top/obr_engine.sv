@@ -62,6 +62,7 @@ module obr_engine
   logic [SLOTS-1:0]                    slot_queued;
   logic [SLOTS-1:0]                    slot_late;
   logic                                port_take;
+  logic                                port_busy;
   logic                                claim_valid;
   logic [SLOT_BITS-1:0]                claim_slot;
   logic [2:0]                          books_done;
@@ -145,6 +146,7 @@ module obr_engine
     .slot_late        (slot_late),
     .port_take        (port_take),
     .upd_slot         (upd_addr[ADDR_BITS-1 -: SLOT_BITS]),
+    .port_busy        (port_busy),
     .claim_valid      (claim_valid),
     .claim_slot       (claim_slot),
     .orphan_seen      (orphan_seen),
@@ -182,7 +184,7 @@ module obr_engine
     .upd_rvalid     (upd_rvalid),
     .upd_raddr      (upd_raddr),
     .upd_rdata      (upd_rdata),
-    .busy           (busy),
+    .port_busy      (port_busy),
     .busy_mask      (busy_mask),
     .slot_queued    (slot_queued),
     .slot_late      (slot_late),

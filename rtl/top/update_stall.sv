@@ -20,7 +20,7 @@ module update_stall
   output logic [ADDR_BITS-1:0]          upd_raddr,
   output logic [WORD_BITS-1:0]          upd_rdata,
 
-  input  logic [SLOTS-1:0]              busy,
+  input  logic                          port_busy,
   input  logic [SLOTS-1:0]              busy_mask,
   output logic [SLOTS-1:0]              slot_queued,
   output logic [SLOTS-1:0]              slot_late,
@@ -128,7 +128,8 @@ module update_stall
   // ---------------------------------------------------------------------------
   // The slot's busy bit, held requests and count are looked up in the cycle
   // before the stall decides, and corrected for the request ahead and the
-  // release that complete at the edge between.
+  // release that complete at the edge between. The busy bit is looked up
+  // beside the busy bits, in the decoder's copy of the port flop.
   assign port_behind_insert  = stall_valid_q && insert && stall_slot == port_slot;
   assign port_behind_release = release_take && release_slot == port_slot;
 
@@ -142,8 +143,8 @@ module update_stall
   always_ff @(posedge stall_clock) begin
     stall_request_q <= port_request_q;
     stall_onehot_q  <= SLOTS'(1) << port_slot;
-    stall_busy_q    <= busy[port_slot];
-    stall_held_q    <= busy[port_slot] || held_slots[port_slot] || port_behind_insert;
+    stall_busy_q    <= port_busy;
+    stall_held_q    <= port_busy || held_slots[port_slot] || port_behind_insert;
     stall_count_q   <= port_count + 6'(port_behind_insert) - 6'(port_behind_release);
   end
 
