@@ -74,7 +74,7 @@ table.
 =====  =====  =========================================================================
 Edge   Pins   Ports
 =====  =====  =========================================================================
-South  684    ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_en``,
+South  686    ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_en``,
               ``scan_in`` and ``scan_out`` except bits 8 to 2, ``snap_``, ``reg_``
 North  280    ``upd_``, ``busy_mask``, ``cons_``, ``scan_in[8:2]``, ``scan_out[8:2]``
 =====  =====  =========================================================================
@@ -98,21 +98,21 @@ engine's 3%.
 6 Scan
 ======
 
-The engine has 52 scan chains of at most 600 flops, each on one clock,
-brought out on ``scan_in[51:0]`` and ``scan_out[51:0]`` rather than
+The engine has 53 scan chains of at most 600 flops, each on one clock,
+brought out on ``scan_in[52:0]`` and ``scan_out[52:0]`` rather than
 concatenated. The chains of each level are given in the following table.
 
 ==========================  ===========  ============
 Chains                      Bits         Clock
 ==========================  ===========  ============
 Top, north strip (7)        8 to 2       ``core_clk``
-Top, south strip (2)        1 to 0       ``core_clk``
+Top, south strip (3)        10, 1 and 0  ``core_clk``
 Top, register handshake     9            ``reg_clk``
-``u_lane0``                 17 to 10     ``core_clk``
-``u_lane1``                 25 to 18     ``core_clk``
-``u_lane2``                 33 to 26     ``core_clk``
-``u_lane3``                 41 to 34     ``core_clk``
-``u_bank``                  51 to 42     ``core_clk``
+``u_lane0``                 18 to 11     ``core_clk``
+``u_lane1``                 26 to 19     ``core_clk``
+``u_lane2``                 34 to 27     ``core_clk``
+``u_lane3``                 42 to 35     ``core_clk``
+``u_bank``                  52 to 43     ``core_clk``
 ==========================  ===========  ============
 
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz. The clock

@@ -32,8 +32,8 @@ Port                      Dir   Width  Edge      Function
 ``reg_clk``               in    1      south     Register port clock, 100 MHz
 ``reg_rst_n``             in    1      south     Register port reset, active low
 ``scan_en``               in    1      south     Scan shift enable
-``scan_in``               in    52     south     Scan chain inputs, bits 8 to 2 on the north edge
-``scan_out``              out   52     south     Scan chain outputs, bits 8 to 2 on the north edge
+``scan_in``               in    53     south     Scan chain inputs, bits 8 to 2 on the north edge
+``scan_out``              out   53     south     Scan chain outputs, bits 8 to 2 on the north edge
 ``snap_valid``            in    1      south     Snapshot beat valid
 ``snap_ready``            out   1      south     Snapshot beat ready
 ``snap_data``             in    512    south     Four snapshot records
@@ -343,12 +343,12 @@ given in the following table.
 ================  ==========================
 Bits              Chains
 ================  ==========================
-9:0               The top's own logic
-17:10             ``u_lane0``
-25:18             ``u_lane1``
-33:26             ``u_lane2``
-41:34             ``u_lane3``
-51:42             ``u_bank``
+10:0              The top's own logic
+18:11             ``u_lane0``
+26:19             ``u_lane1``
+34:27             ``u_lane2``
+42:35             ``u_lane3``
+52:43             ``u_bank``
 ================  ==========================
 
 13 Partition interfaces

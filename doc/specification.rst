@@ -838,7 +838,7 @@ stays low until ``reg_rst_n`` is released and a new request arrives.
 
 The design uses full scan with muxed scan flops (``SDFHx*``). A chain holds at
 most 600 flops on one clock. Each lane has 8 chains, the bank 10 and the top
-10 of its own, one of which holds the ``reg_clk`` flops. All 52 are brought
+11 of its own, one of which holds the ``reg_clk`` flops. All 53 are brought
 out to top ports rather than concatenated, with the bits of ``scan_in`` and
 ``scan_out`` mapped as in Interfaces, Section 12. No chain ends on a
 synchronizer's first stage, because that flop can go metastable in capture.
@@ -848,7 +848,7 @@ enable, and both clocks run at 10 ns.
 Each chain of the top stays in one strip, with its ports on that strip's
 edge, so that no hop crosses the bank. The north strip, which holds the
 stall's hold buffer, takes seven chains (bits 8 to 2), and the south strip
-takes two (bits 1 and 0) beside the ``reg_clk`` chain on bit 9. Chains are
+takes three (bits 10, 1 and 0) beside the ``reg_clk`` chain on bit 9. Chains are
 cut at whole clock leaves, so a strip is filled to 97% of its chains'
 capacity, and the south flops nearest the north that do not fit join one
 north chain.

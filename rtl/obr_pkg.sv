@@ -30,7 +30,7 @@ package obr_pkg;
   // ----------------------------------------------------------------------------
   localparam int LANE_CHAINS    = 8;
   localparam int BANK_CHAINS    = 10;
-  localparam int TOP_CHAINS     = 10;
+  localparam int TOP_CHAINS     = 11;
   localparam int ALL_CHAINS     = TOP_CHAINS + LANES * LANE_CHAINS + BANK_CHAINS;
 
   // ----------------------------------------------------------------------------

@@ -23,7 +23,7 @@ set chain_limit           600
 set spare_share_target    2.0
 set spare_reach_target    30.0
 set routing_target        {sort_lane {M2 M6} level_bank {M2 M6} obr_engine {M2 M7}}
-set chain_target          {sort_lane 8 level_bank 10 obr_engine 10}
+set chain_target          {sort_lane 8 level_bank 10 obr_engine 11}
 set supply_layer_target   {sort_lane M6 level_bank M6 obr_engine M9}
 
 set failures {}

@@ -23,11 +23,11 @@ SCAN_MAP = {
     "sort_lane":  [(0, "sort_lane", "")],
     "level_bank": [(0, "level_bank", "")],
     "obr_engine": [(0, "obr_engine", ""),
-                   (10, "sort_lane", "u_lane0"),
-                   (18, "sort_lane", "u_lane1"),
-                   (26, "sort_lane", "u_lane2"),
-                   (34, "sort_lane", "u_lane3"),
-                   (42, "level_bank", "u_bank")],
+                   (11, "sort_lane", "u_lane0"),
+                   (19, "sort_lane", "u_lane1"),
+                   (27, "sort_lane", "u_lane2"),
+                   (35, "sort_lane", "u_lane3"),
+                   (43, "level_bank", "u_bank")],
 }
 
 EXTRA_BITS  = 64

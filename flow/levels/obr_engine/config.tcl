@@ -13,14 +13,15 @@ set clock_period     1000
 # The partitions are hardened, so the top maps only its own logic.
 set rtl_files        {rtl/obr_pkg.sv rtl/common/*.sv rtl/sort_lane/*.sv rtl/level_bank/*.sv rtl/top/*.sv}
 set blackbox_modules {sort_lane level_bank}
-set scan_chains      10
+set scan_chains      11
 set max_chain_length 600
 
-# The north strip holds about 3,800 of the 5,000 core_clk flops (the stall's
+# The north strip holds about 4,100 of the 5,500 core_clk flops (the stall's
 # hold buffer), and every chain stays in one strip with its ports on that
 # strip's edge, so that no hop crosses the bank. The north takes seven chains
-# and the south two, beside the reg_clk chain on bit 9.
-set scan_edges       {south {0 1 9} north {2 3 4 5 6 7 8}}
+# and the south three (bits 0, 1 and 10, for about 1,400 flops), beside the
+# reg_clk chain on bit 9.
+set scan_edges       {south {0 1 9 10} north {2 3 4 5 6 7 8}}
 set scan_clock_bits  {reg_clk 9}
 
 # ----------------------------------------------------------------------------
