@@ -218,6 +218,52 @@ source flow/scan_stitch.tcl
 stitch_scan_chains $out_dir/scan_chains.txt
 
 # ----------------------------------------------------------------------------
+# Buffers at ports that meet only flops or partition pins
+# ----------------------------------------------------------------------------
+# Sign-off wants a buffer or pad at every port that switches, and counts a
+# scan flop's input mux and a partition's pin as logic. The placement stage
+# buffers only inputs that meet logic, so a level names the rest in
+# flop_buffered_ports (the top's resets meet a synchronizer's SDFH, and the
+# partitions' scan ports run straight to the partitions, obr_engine-20b).
+# Each buffer stands at its port and is legalized with the repair below.
+if {[info exists flop_buffered_ports]} {
+  set block [ord::get_db_block]
+  set port_buffer [[ord::get_db] findMaster $buffer_cell]
+  set flop_ports_buffered 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [lmap pattern $flop_buffered_ports {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    set others [lmap iterm [$net getITerms] {expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+    if {[llength $others] < [$net getITermCount]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $port_buffer port_buffer_$flop_ports_buffered]
+    set new_net [odb::dbNet_create $block port_net_$flop_ports_buffered]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+    } else {
+      $bterm disconnect
+      $bterm connect $new_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr flop_ports_buffered
+  }
+  puts "ports buffered ahead of flops and partitions: $flop_ports_buffered"
+}
+
+# ----------------------------------------------------------------------------
 # Repair with the built tree
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1

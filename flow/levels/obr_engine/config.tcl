@@ -80,3 +80,8 @@ set partition_masters  {sort_lane level_bank}
 # The partitions' scan outputs have no timing arcs until their chains are
 # stitched, so these top ports are not yet reached by a timed path.
 set unstitched_ports   {scan_out*}
+
+# Ports that meet only flops or partition pins, which the tree stage buffers
+# at the port: the resets meet their synchronizers' first stages, and the
+# partitions' scan bits run from port to partition pin.
+set flop_buffered_ports {core_rst_n reg_rst_n scan_in* scan_out*}
