@@ -854,14 +854,14 @@ capacity, and the south flops nearest the north that do not fit join one
 north chain.
 
 The chains and their capacity are given in the following table, with the scan
-flops as stitched by location before the clock trees (runs sort_lane-05,
-level_bank-06 and obr_engine-05, ``DEPTH`` 32). Spare flops stay out of the
-chains.
+flops as stitched by location before the clock trees (runs sort_lane-05 and
+level_bank-06, ``DEPTH`` 32, and obr_engine-22 on the RTL with the claim).
+Spare flops stay out of the chains.
 
 ============================  ======  ==================  =============  =========
 Level                         Chains  Capacity (flops)    Scan flops     Per chain
 ============================  ======  ==================  =============  =========
-``obr_engine``, ``core_clk``  9       9 x 600 = 5,400     4,997          555-556
+``obr_engine``, ``core_clk``  10      10 x 600 = 6,000    5,404          449-584
 ``obr_engine``, ``reg_clk``   1       600                 55             55
 ``sort_lane``, each           8       8 x 600 = 4,800     3,292          411-412
 ``level_bank``                10      10 x 600 = 6,000    5,619          561-562
@@ -879,13 +879,15 @@ The counts are built up as follows.
   (4 x 6 x 77 = 1,848), the updater queue and its port register
   (6 x 77 = 462), the contention buffer (8 x 80 = 640), 25 reset registers
   and about 420 port and control flops.
-* The top's 5,052 hold the hold buffer (32 x 77 + 32 x 6 = 2,656), the beat
-  and skid registers (2 x 4 x 85 = 680), the lane words (4 x 86 = 344), 55
-  ``reg_clk`` flops of the register port and about 1,320 other port,
-  register, counter and stall flops.
+* The top's 5,459 (synthesis of obr_engine-22) are the stall's hold buffer
+  (3,371), the rest of the stall with its in-flight queue (446), the
+  decoder's beat, skid and claim registers (806), the lane words
+  (4 x 86 = 344) and 492 port, register and status flops, 55 of them the
+  ``reg_clk`` flops of the register port.
 
 The A1 changes add up to three flops to a chain of the top and two to a chain
-of the bank. The chains that receive them hold at most 564 flops in A0.
+of the bank. The top's chains hold at most 584 flops in A0 (obr_engine-22)
+and the bank's at most 576 (level_bank-24).
 
 7 Power and IR drop
 ===================

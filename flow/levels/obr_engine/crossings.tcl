@@ -82,11 +82,11 @@ set decoder_registers [lmap inst [$block getInsts] {
   expr {[regexp {^(u_decoder\.|rec_valid\\?\[|rec_data\\?\[|busy\\?\[)} [$inst getName]]
         && [is_register $inst] ? $inst : [continue]}
 }]
-# A cell goes to the mean x of the cells that it connects to in the south,
+# A cell aims at the mean x of the cells that it connects to in the south,
 # since at its own x the cells piled up under the bank's south-east corner
 # and a net from the north took the west channel around the bank.
-proc move_south {inst} {
-  global centre_y south_row
+proc south_target {inst} {
+  global centre_y
   set xs {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -94,34 +94,122 @@ proc move_south {inst} {
     foreach other [$net getITerms] {
       set box [[$other getInst] getBBox]
       if {[$other getInst] ne $inst && [microns [$box yMin]] < $centre_y} {
-        lappend xs [$box xMin]
+        lappend xs [microns [$box xMin]]
       }
     }
   }
-  set x [[$inst getBBox] xMin]
-  if {[llength $xs]} {
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  if {![llength $xs]} {
+    return [microns [[$inst getBBox] xMin]]
   }
-  $inst setLocation $x $south_row
+  expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}
 }
 
 set backward [logic_cone $decoder_registers backward]
 set units [$block getDbUnitsPerMicron]
-set south_row [expr {round([dict get $strip_y south] * $units)}]
-set moved 0
+set to_move {}
 dict for {name inst} [logic_cone $decoder_registers forward] {
   if {[dict exists $backward $name] && [microns [[$inst getBBox] yMin]] > $centre_y} {
-    move_south $inst
-    incr moved
+    lappend to_move $inst
   }
 }
 foreach inst $decoder_registers {
   if {[microns [[$inst getBBox] yMin]] > $centre_y} {
-    move_south $inst
-    incr moved
+    lappend to_move $inst
   }
 }
-puts "decoder: $moved cells moved to the south strip"
+set targets [lmap inst $to_move {list $inst [south_target $inst]}]
+
+# The moved cells are spread over the south strip and the pockets under the
+# lanes, in bins of 5.4 um by 8 rows filled to at most south_fill with the
+# cells that global placement left there. Dropped on one row at their
+# targets, they packed the strip under lane 2 to 88% of its area before
+# the repairs (obr_engine-22), where the detailed router's violations stood
+# in obr_engine-19.
+set south_fill  0.55
+set bin_width   5.4
+set bin_height  [expr {8 * $row_height}]
+set core        [$block getCoreArea]
+set lanes       [lmap inst [instances_of sort_lane] {$inst getBBox}]
+set macros      [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set strip_top   [expr {[microns [$bank yMin]] - $macro_halo}]
+set pocket_top  [expr {[tcl::mathfunc::min {*}[lmap box $lanes {microns [$box yMin]}]] - $macro_halo}]
+set area_west   [tcl::mathfunc::min {*}[lmap box $lanes {microns [$box xMin]}]]
+set area_east   [tcl::mathfunc::max {*}[lmap box $lanes {microns [$box xMax]}]]
+set core_bottom [microns [$core yMin]]
+set bins {}
+for {set row 0} {$core_bottom + ($row + 1) * $bin_height <= $pocket_top + 0.01} {incr row} {
+  for {set column 0} {$area_west + ($column + 1) * $bin_width <= $area_east + 0.01} {incr column} {
+    set x [expr {$area_west + $column * $bin_width}]
+    set y [expr {$core_bottom + $row * $bin_height}]
+    set free 1
+    foreach box $macros {
+      if {$x < [microns [$box xMax]] + $macro_halo && $x + $bin_width > [microns [$box xMin]] - $macro_halo
+          && $y < [microns [$box yMax]] + $macro_halo && $y + $bin_height > [microns [$box yMin]] - $macro_halo} {
+        set free 0
+      }
+    }
+    # Above the strip, only the pockets under the lanes take cells, not the
+    # channels' mouths.
+    if {$free && $y + $bin_height > $strip_top} {
+      set free 0
+      foreach box $lanes {
+        if {$x >= [microns [$box xMin]] && $x + $bin_width <= [microns [$box xMax]]} {
+          set free 1
+        }
+      }
+    }
+    if {$free} {
+      dict set bins [list $column $row] [expr {$south_fill * $bin_width * $bin_height}]
+    }
+  }
+}
+set moving [dict create]
+foreach inst $to_move {
+  dict set moving [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [dict exists $moving [$inst getName]]} continue
+  set box [$inst getBBox]
+  set key [list [expr {int(floor(([microns [$box xMin]] - $area_west) / $bin_width))}] \
+               [expr {int(floor(([microns [$box yMin]] - $core_bottom) / $bin_height))}]]
+  if {[dict exists $bins $key]} {
+    dict set bins $key [expr {[dict get $bins $key] - [microns [$box getDX]] * [microns [$box getDY]]}]
+  }
+}
+set south_row [dict get $strip_y south]
+set moved 0
+foreach target [lsort -real -index 1 $targets] {
+  lassign $target inst x
+  set box [$inst getBBox]
+  set area [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
+  set best {}
+  set best_cost Inf
+  dict for {key room} $bins {
+    if {$room < $area} continue
+    lassign $key column row
+    set bx [expr {$area_west + $column * $bin_width}]
+    set by [expr {$core_bottom + $row * $bin_height}]
+    set cost [expr {abs($bx + $bin_width / 2 - $x) + abs($by + $bin_height / 2 - $south_row)}]
+    if {$cost < $best_cost} {
+      set best $key
+      set best_cost $cost
+    }
+  }
+  if {![llength $best]} {
+    error "decoder: no room in the south strip for [$inst getName]"
+  }
+  lassign $best column row
+  set bx [expr {$area_west + $column * $bin_width}]
+  set by [expr {$core_bottom + $row * $bin_height}]
+  set room [dict get $bins $best]
+  set used [expr {$south_fill * $bin_width * $bin_height - $room}]
+  set offset [expr {fmod($used / $bin_height, $bin_width - [microns [$box getDX]])}]
+  $inst setLocation [expr {round(($bx + max(0.0, $offset)) * $units)}] \
+    [expr {round(($by + $row_height * (int($used / 0.35) % 8)) * $units)}]
+  dict set bins $best [expr {$room - $area}]
+  incr moved
+}
+puts "decoder: $moved cells moved to the south strip and the pockets under the lanes"
 
 # ----------------------------------------------------------------------------
 # Pins of a net
