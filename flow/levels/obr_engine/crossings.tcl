@@ -119,12 +119,12 @@ foreach inst $decoder_registers {
 }
 set targets [lmap inst $to_move {list $inst [south_target $inst]}]
 
-# The moved cells are spread over the south strip and the pockets under the
-# lanes, in bins of 5.4 um by 8 rows filled to at most south_fill with the
-# cells that global placement left there. Dropped on one row at their
-# targets, they packed the strip under lane 2 to 88% of its area before
-# the repairs (obr_engine-22), where the detailed router's violations stood
-# in obr_engine-19.
+# The moved cells are spread over the pockets under the lanes and the strip
+# below them, nearest first to their targets, in bins of 5.4 um by 8 rows
+# filled to at most south_fill with the cells that global placement left
+# there. Dropped on one row at their targets, they packed the strip under
+# lane 2 to 88% of its area before the repairs (obr_engine-22), where the
+# detailed router's violations stood in obr_engine-19.
 set south_fill  0.55
 set bin_width   5.4
 set bin_height  [expr {8 * $row_height}]
@@ -148,9 +148,12 @@ for {set row 0} {$core_bottom + ($row + 1) * $bin_height <= $pocket_top + 0.01} 
         set free 0
       }
     }
-    # Above the strip, only the pockets under the lanes take cells, not the
-    # channels' mouths.
-    if {$free && $y + $bin_height > $strip_top} {
+    # Only the pockets under the lanes and the strip below them take cells.
+    # The strip under the bank and the channels' mouths carry the south's
+    # east-west wires and the turns into the channels, which overflowed at
+    # the bank's south-east corner with decoder cells under it
+    # (obr_engine-23).
+    if {$free} {
       set free 0
       foreach box $lanes {
         if {$x >= [microns [$box xMin]] && $x + $bin_width <= [microns [$box xMax]]} {
@@ -209,7 +212,7 @@ foreach target [lsort -real -index 1 $targets] {
   dict set bins $best [expr {$room - $area}]
   incr moved
 }
-puts "decoder: $moved cells moved to the south strip and the pockets under the lanes"
+puts "decoder: $moved cells moved to the pockets under the lanes"
 
 # ----------------------------------------------------------------------------
 # Pins of a net
