@@ -66,3 +66,4 @@ obr_engine-21,obr_engine,d75d4e5 RTL (claim) on the tree-stage views of level_ba
 level_bank-24,level_bank,4409288 global route stage (trial b2) routed by the stage scripts in build/b2,final and GDS with the threshold-only ECO (views not written); sign-off OPEN: 25 passed; open slack electrical record; hold met,-150.5,-5303.0,5.7,0,0,5307.1,,34866
 obr_engine-22,obr_engine,8a8c17f RTL on the flow of abd2861 with sort_lane-16 and level_bank-24 views,global route stopped: 3019 overflows at the bank's south-east corner; tree stage -34.3 ps; 11 chains stitched,-34.3,-34.3,-7.0,3019,,4369.6,12.7,25828
 obr_engine-23,obr_engine,8a8c17f RTL on the placement stage of 481b31e (moved decoder cells spread to 55% bins),global route stopped: 2190 overflows at the bank's south-east corner; tree stage -15.8 ps,-15.8,-15.8,-7.0,2190,,,,25921
+level_bank-25,level_bank,bank-skew branch (three repeaters ahead of the memory pin flops' clock gates) from level_bank-23's placement,final GDS and views with the threshold-only ECO; sign-off FAIL: 24 passed; failed clocks (port skew); open slack electrical record; withdrawn,-133.0,-4469.6,-20.3,0,0,5250.2,,34212
