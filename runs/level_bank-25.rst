@@ -59,7 +59,11 @@ and left 2,066 slew misses, the scan enable's fanout among them.
 ==========
 
 Withdrawn: the change stays on its branch and main keeps level_bank-24's
-flow. The crossbar's late launch comes from the register subtree that
-the tree builder splits from the clock-gate subtree (``clkbuf_regs_0_``,
-38 to 80 ps later than the gated flops at the crossbar's ends); the next
-step is that subtree's balance, not a later capture.
+flow. On level_bank-24 the register sinks' late arrivals at SS spread from
+308 to 374 ps (mean 338) and the gated sinks' from 310 to 402 ps (mean
+355); the crossbar's launches sit on late leaves of the register subtree
+(a lane's head_valid at 360.6 ps behind a leaf of 20 sinks reached
+through 53 ps of wire), and the high-fanout select registers (lane
+head_valid, the updater's valid) drive the arbitration and data muxes of
+all 16 slices in one cycle. Those leaves and those fanouts are the next
+step, not a later capture.
