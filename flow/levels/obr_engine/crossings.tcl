@@ -112,12 +112,10 @@ dict for {name inst} [logic_cone $decoder_registers forward] {
     lappend to_move $inst
   }
 }
-# Every decoder and busy register moves, wherever global placement left
-# it: those in the south had stood under the bank's south-east corner,
-# between their logic in the pocket under lane 2 and the busy bits' readers
-# in the north (obr_engine-23).
 foreach inst $decoder_registers {
-  lappend to_move $inst
+  if {[microns [[$inst getBBox] yMin]] > $centre_y} {
+    lappend to_move $inst
+  }
 }
 set targets [lmap inst $to_move {list $inst [south_target $inst]}]
 
