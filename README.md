@@ -64,7 +64,7 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | SLVT share | at most 28% of cells | lane 7.5% (sort_lane-16); bank 13.9% after the threshold-only ECO (level_bank-23); top 5.1% after it (obr_engine-20), on the RTL before the claim | `make layout-figures` on each routed database | `7805550` for the ECO stage |
 | Spares | at least 2% of area, every point within 30 um | lane 3.15% / 20.1 um (sort_lane-16; 30.1 um on the coarser grid of sort_lane-15); bank 2.65% / 22.3 um (level_bank-23); top 3.55% / 14.3 um (obr_engine-20), all routed | `make layout-figures` on each routed database | `9cc1fe5` lane grid |
 | Utilization | 56% at the start | lane 60.7% routed (sort_lane-16); bank 55.9% planned, 60.7% placed, 68.5% routed (level_bank-23); top 13.9% of the die routed, its strips' starting figure held by `check_floorplan` (obr_engine-20) | `make layout-figures` | |
-| Scan chains | at most 600 flops and one clock a chain | lane 8 x 407-417, bank 10 x 554-570, top 9 x 540-586 (7 with north-edge ports) and 1 x 55 on `reg_clk` | stitch reports of sort_lane-10, level_bank-07, obr_engine-08 | |
+| Scan chains | at most 600 flops and one clock a chain | lane 8 x 407-417, bank 10 x 554-570 (stitch reports of sort_lane-10 and level_bank-07); top on the RTL with the claim 10 x 449-584 on `core_clk` (bits 0, 1 and 10 on the south edge, 2 to 8 on the north) and 1 x 55 on `reg_clk` | stitch reports of sort_lane-10, level_bank-07, obr_engine-22 | `b0a5fa7` (eleventh top chain) |
 | Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (sort_lane-16); bank 10 of 10 on its final netlist (level_bank-23); top 52 of 52 through every level's final netlist (obr_engine-20, on the RTL before the claim) | `make scan-shift` | |
 | Total placed cells | about 125,000 | 4 x 20,499 + 34,859 + 23,474 = 140,329 (the top's figure is obr_engine-20b's, on the RTL before the claim) | sort_lane-16, level_bank-23, obr_engine-20b | |
 | `level_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; failed: lvs (170 shorts), routing (3,049 markers), drc (136 markers on 51 of 252 windows), electrical (1,386 slew misses, 3 ports without a buffer), slack, ir, mutants (control 65%, since mended by the bench) | level_bank-16 | flow of `c07386f`, route stage `513effa` |
@@ -125,7 +125,14 @@ a header and sets its busy bit before a lane takes it, claims none while
 eight slots are busy or hold late requests, and the hold buffer has 35
 places (Interfaces, Sections 6 and 7; runs `upd_stream` and `race_fill`).
 The top's synthesized netlist grew from 16,845 to 19,261 cells and from
-5,054 to 5,459 scan flops.
+5,054 to 5,459 scan flops. Two more top changes followed from the first
+placements of that RTL: each record of the decoder looks up its slot's
+claim bits once, and the stall reads the busy bit of its port flop's slot
+from the decoder's copy of that flop (merged at `8a8c17f`; placement
+-13.0 ps in obr_engine-22, -39.1 ps in obr_engine-21; 19,365 cells); and the top has an eleventh scan chain,
+on `scan_in[10]` and `scan_out[10]` of the south edge, since its south
+strip's 1,369 core-clock flops overfilled two chains (`b0a5fa7`). The
+partitions' scan bits moved up by one (Interfaces, Section 12).
 
 ## Open items
 
