@@ -68,3 +68,4 @@ obr_engine-22,obr_engine,8a8c17f RTL on the flow of abd2861 with sort_lane-16 an
 obr_engine-23,obr_engine,8a8c17f RTL on the placement stage of 481b31e (moved decoder cells spread to 55% bins),global route stopped: 2190 overflows at the bank's south-east corner; tree stage -15.8 ps,-15.8,-15.8,-7.0,2190,,,,25921
 level_bank-25,level_bank,bank-skew branch (three repeaters ahead of the memory pin flops' clock gates) from level_bank-23's placement,final GDS and views with the threshold-only ECO; sign-off FAIL: 24 passed; failed clocks (port skew); open slack electrical record; withdrawn,-133.0,-4469.6,-20.3,0,0,5250.2,,34212
 obr_engine-24,obr_engine,8a8c17f RTL on the placement stage of 22185ee (every decoder register to the pockets),global route: 181486 overflows and twice the wire length; withdrawn,-14.0,-14.0,-7.0,181486,,,,26669
+obr_engine-26,obr_engine,branch top-claim-regs (claim state and busy registers to the pockets),global route stopped: first route 19450 overflows; withdrawn,7.4,0.0,-7.0,19450,,4379.6,,25898
