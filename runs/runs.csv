@@ -69,3 +69,4 @@ obr_engine-23,obr_engine,8a8c17f RTL on the placement stage of 481b31e (moved de
 level_bank-25,level_bank,bank-skew branch (three repeaters ahead of the memory pin flops' clock gates) from level_bank-23's placement,final GDS and views with the threshold-only ECO; sign-off FAIL: 24 passed; failed clocks (port skew); open slack electrical record; withdrawn,-133.0,-4469.6,-20.3,0,0,5250.2,,34212
 obr_engine-24,obr_engine,8a8c17f RTL on the placement stage of 22185ee (every decoder register to the pockets),global route: 181486 overflows and twice the wire length; withdrawn,-14.0,-14.0,-7.0,181486,,,,26669
 obr_engine-26,obr_engine,branch top-claim-regs (claim state and busy registers to the pockets),global route stopped: first route 19450 overflows; withdrawn,7.4,0.0,-7.0,19450,,4379.6,,25898
+obr_engine-25,obr_engine,8a8c17f RTL on the flow of 1338331 (northern decoder cells to the pockets only),global route: first route 0 overflows; 39 after repair (north strip above the bank's north-west corner); repair setup +10.1 ps,10.1,0.0,,39,,4378.1,,25930
