@@ -39,6 +39,14 @@ x = 120.3 to 120.8 um, y = 214.9 to 219.5 um, above the bank's north-west
 corner at the top of the west channel; the south-east corner, where the
 earlier runs overflowed, is clear.
 
+The 36 nets of those regions, read on ``5_1_groute_overflow.odb``, are the
+stall's hold-buffer nets: match and select nets with pins from x = 50 to
+200 um across the north strip, the clock gates' enables of hold-buffer
+entries with their repair buffers near x = 105 to 115 um, and scan links
+between entry registers at x = 118 to 124 um. They cross from the pocket
+above lane 1 into the 11 um strip above the bank at its north-west
+corner, the north's counterpart of the south-east corner.
+
 3 Still open
 ============
 
