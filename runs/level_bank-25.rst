@@ -15,7 +15,7 @@ the late end of the tree, into the slices' write data and address
 registers, clocked 79 ps earlier. Those registers drive only their memory,
 with about 600 ps of setup slack there, and a read of level_bank-24's
 final database gave them 111 ps or more of hold slack at SS and 8 ps at
-FF (5% of them under 34 ps). A trial tree stage on branch ``bank-skew``
+FF (5% of them under 34 ps). A trial tree stage (``5567133`` on branch ``bank-skew``)
 put three BUFx4f repeaters ahead of every clock gate whose registers all
 drive a memory input (152 gates over 1,184 pin flops, 456 repeaters),
 set by a new tree-stage settings file. The bank was rebuilt from

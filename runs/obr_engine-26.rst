@@ -11,7 +11,7 @@ obr_engine-26: claim state and busy registers moved, withdrawn
 =====
 
 Beside obr_engine-25 (``build/top26``, ``FLOW_THREADS=6``), from the
-floorplan on, with the placement stage of branch ``top-claim-regs``: as
+floorplan on, with the placement stage of ``bbd4e50`` (branch ``top-claim-regs``): as
 obr_engine-25, and the claim state and the busy registers move to the
 pockets wherever global placement left them; the beat and record
 registers move only from the north half (1,575 cells moved).

@@ -9,19 +9,22 @@ written into a `level_bank` partition of 16 single-port SRAMs, which the
 updater and the consumer also read. The block is built in ASAP7 for 1.0 GHz
 at the slow corner as a top and two hardened partition masters.
 
-The block is not signed off. The memories' setup and hold checks now take
+The block is not signed off. The memories' setup and hold checks take
 the 10% derate (55 ps each), and the top's ingress decoder claims a header
 before a lane takes it, so that a steady updater stream cannot stop a
 rebuild, with at most eight books busy and a 35-place hold buffer
 (Interfaces, Sections 6 and 7). The lane, rebuilt on those constraints,
-signs off (`SIGNOFF PASS`, sort_lane-16). The bank, rebuilt on them,
-routes clean (level_bank-23), and its sign-off run passes 25 checks,
-routing, DRC, LVS, IR drop, clocks and port buffers among them, and leaves
-open setup (-149.6 ps on 79 crossbar endpoints at SS, met at TT and FF),
-the hold of one scan-chain pin (-55.2 ps at FF, which the global route
-stage of `4409288` mends: level_bank-24, routed from it, meets hold) and
-slew. The top has not been
-laid out on the new RTL: its last routed database, sign-off run and IR
+signs off (`SIGNOFF PASS`, sort_lane-16). The bank routes clean and its
+sign-off run passes 25 checks, routing, DRC, LVS, IR drop, clocks, port
+buffers and hold among them (level_bank-24), and leaves open setup
+(-150.5 ps on 194 crossbar endpoints at SS, met at TT and FF) and slew. A
+later clock at the memories' pin flops gained 17.5 ps of setup but broke
+hold, port skew and slew, and was withdrawn (level_bank-25). The top on
+the RTL with the claim has eleven scan chains of its own, and its first
+global route on the routed partitions' views is free of overflow with
+setup met after repair (obr_engine-25, +10.1 ps); 39 overflows above the
+bank's north-west corner remain after repair, and the top has not been
+routed in detail on that RTL. Its last routed database, sign-off run and IR
 figures (obr_engine-19 and obr_engine-20b, below and in `signoff/pending`)
 are of the RTL before the claim, on the partitions of level_bank-22 and
 sort_lane-14. Each miss stands in `signoff/pending`.
@@ -94,6 +97,11 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `level_bank` routed from the hold-pin global route, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed; hold met (+5.7 ps); open: setup -150.5 ps at SS on 194 crossbar endpoints (+7.6 ps TT, +38.5 ps FF), 1,095 slew misses and one capacitance miss at SS, record; 0 router violations after 17 passes (1 h 14 min on 6 threads); views not written | level_bank-24 | `4409288` global route stage |
 | Detailed router on a routed database with guides on 28 nets only | the other wires kept | 19,601 of 19,601 other nets rewritten, 20 minutes on the lane: no incremental patch, so the bank and the top keep the threshold-only ECO | eco-route-probe | |
 | `obr_engine` on the RTL with the claim | 0 ps; chains of at most 600 flops | synthesis 19,261 cells, 5,459 scan flops; placement -39.1 ps (TNS -56.3 ps) inside the decoder, -134.7 ps on the claim's first RTL; tree stage stopped at the stitch, 1,369 south-edge flops for 2 ports, about 5,518 core-clock flops for 9 chains | obr_engine-21 | `d75d4e5` RTL |
+| `obr_engine` with eleven chains and port buffers, on the RTL with the lookup retiming | 0 overflows; chains of at most 600 flops | placement -13.0 ps; tree stage: 11 chains stitched (449 to 584 core-clock flops, 55 on `reg_clk`), 86 ports buffered ahead of flops and partitions, setup -34.3 ps; first global route 3,019 overflows at the bank's south-east corner, where the moved decoder cells had been packed to 88% of the strip | obr_engine-22 | `abd2861`, RTL `8a8c17f` |
+| `obr_engine` decoder cells spread to 55% bins | 0 overflows | densest south bin 59% after placement (88% before); tree stage -15.8 ps; 2,190 overflows, most on edges inside the bank's outline at its south-east corner, where decoder and busy registers left in the strip under the bank met their logic in the pocket under lane 2 | obr_engine-23 | `481b31e` |
+| `obr_engine` every decoder register moved to the pockets | 0 overflows | wire length 1,120,170 um (493,321 before) and 181,486 overflows; withdrawn | obr_engine-24 | `22185ee` |
+| `obr_engine` northern decoder cells in the pockets under the lanes only | 0 overflows; 0 ps | placement -33.6 ps; tree +13.7 / -7.0 ps, 25,930 cells; first global route 0 overflows, 446,699 um; after repair setup +10.1 ps, hold margin met, 39 overflows above the bank's north-west corner (the stall's hold-buffer nets), stage stopped; the claim state and busy registers moved as well gave 19,450 (obr_engine-26, withdrawn) | obr_engine-25 | `1338331` |
+| `level_bank` later clock at the memories' pin flops | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; setup -133.0 ps at SS (147 endpoints); failed clocks (port skew 66.9 ps at a chain-end data register); hold -20.3 ps at FF on 78 data register inputs, 2,066 slew misses after a GRT-0228 fallback; withdrawn | level_bank-25 | `5567133` (branch `bank-skew`) |
 | Revision A1 setup and hold, both modes | 0 ps or more | open: A1 not implemented | none | |
 | Revision A1 layers | only metal and via layers changed (empty layer XOR against A0) | open: A1 not implemented | none | |
 | Revision A1 changes | every change built from spares | open: A1 not implemented | none | |
@@ -136,15 +144,17 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
 
 ## Open items
 
-- The top has not been laid out on the RTL of `d75d4e5` (claim, busy
-  limit, 35-place hold buffer). Its flow on the partitions' tree-stage
-  views placed it at -39.1 ps in a trial, on decoder paths from the claim
-  register to the lanes' record registers; every top figure below is of
-  the RTL before the claim. The tree stage's stitch stops (obr_engine-21):
-  with its 114 spare flops the top has about 5,518 core-clock flops, and
-  its nine core-clock chains of at most 600 flops hold 5,238 at the
-  stitch's 97% fill. The top needs an eleventh chain, a scan port pair
-  more, which changes its pins and the bit map of Interfaces, Section 12.
+- The top has not been routed in detail on the RTL with the claim. On the
+  routed partitions' views (sort_lane-16, level_bank-24) its first global
+  route is free of overflow and repair meets setup (+10.1 ps) and the hold
+  margin (obr_engine-25), but the final reroute after repair leaves 39
+  overflows above the bank's north-west corner, where the stall's
+  hold-buffer nets cross from the pocket above lane 1 into the strip above
+  the bank; the stage stops there. Every top sign-off figure below is of
+  the RTL before the claim. The decoder's placement took three runs
+  (obr_engine-22 to obr_engine-24): cells moved south had been packed at
+  the bank's south-east corner, and moving every decoder register to the
+  pockets doubled the wire length.
 - Bench weaknesses: the case of `upd_race` that catches a lost in-flight
   record of slot 15 (a write held about 30 edges on its way to bank 14)
   rests on fixed waits, and catches that mutant at 3 of 7 wait lengths
@@ -164,8 +174,10 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
   is mended at the global route stage from `4409288` (trial b2, +10.2 ps),
   which the routed bank does not have; routed from that stage, the bank
   meets hold (level_bank-24, +5.7 ps) and keeps setup at -150.5 ps on 194
-  endpoints. The record check compares against level_bank-16 until a run
-  signs off.
+  endpoints. The worst launches sit on late leaves of the tree's register
+  subtree and drive the arbitration and data selects of all 16 slices; a
+  later clock at the memory pin flops (level_bank-25) was withdrawn. The
+  record check compares against level_bank-16 until a run signs off.
 - The ECO stage's full patch (repair with new cells) reroutes the whole
   level from its guides: on the bank 48,755 violations after pass 0 and
   416 after pass 15 in almost six hours (level_bank-21). With guides on
@@ -180,20 +192,23 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
   the south strip and the pocket under lane 2 to 77 to 87%, and holding
   them under the bank or a taller strip did not help at placement
   (obr_engine-17). Slew (304 misses at SS) and clock slew (161.9 ps at
-  TT at 36 pins) miss at the same spot.
-- `obr_engine` hold: `scan_in[51]` drives the bank's `scan_in[9]` with no
-  cell between (-20.5 ps at SS; -40.6 ps in flat timing), and 6
-  register paths miss by up to 5.2 ps at FF (`u_decoder.beat_q` to
-  `rec_data`).
-- `obr_engine` port buffers: 85 inputs, among them `core_rst_n` and
-  `reg_rst_n`, meet a scan flop with no buffer. The placement stage's
-  port buffering passes over inputs that meet only flops, which counts a
-  scan flop as a register; sign-off counts its mux as logic. Stitching
-  buffers the scan inputs from `e063572`; the reset inputs need the
-  same, and no routed top has either yet. Buffering every input that
-  meets a scan flop's D also buffered `scan_en` and 405 of the bank's
-  register inputs, which sign-off passes, and stopped the tree stage's
-  scan check; it was withdrawn (`0bf69e1`).
+  TT at 36 pins) miss at the same spot. On the RTL with the claim the
+  placement stage spreads the moved cells over the pockets under the lanes
+  from `1338331`, which clears that corner at global route
+  (obr_engine-25); no detailed route has tried it yet.
+- `obr_engine` hold (obr_engine-20b, RTL before the claim, when the bank's
+  chains started at bit 42): `scan_in[51]` drove the bank's `scan_in[9]`
+  with no cell between (-20.5 ps at SS; -40.6 ps in flat timing), and 6
+  register paths missed by up to 5.2 ps at FF (`u_decoder.beat_q` to
+  `rec_data`). The tree stage now puts a buffer at each such port.
+- `obr_engine` port buffers: 85 ports, among them `core_rst_n`,
+  `reg_rst_n` and the partitions' scan ports, met a scan flop or a
+  partition pin with no buffer (obr_engine-20b). The tree stage buffers
+  the ports that a level names in `flop_buffered_ports` from `abd2861`
+  (86 at the top, obr_engine-22 and obr_engine-25); no routed top has them
+  yet. Buffering every input that meets a scan flop's D in the placement
+  stage also buffered `scan_en` and 405 of the bank's register inputs and
+  stopped the tree stage's scan check; it was withdrawn (`0bf69e1`).
 - `obr_engine` IR drop: on the grid before `d69d0ff`, VDD drops 2.82% over
   the bank's centre and VSS 5.84% at the column 3 trunk buffer in the east
   channel (obr_engine-20b). The same routed top with its grid rebuilt at
