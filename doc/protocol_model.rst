@@ -374,10 +374,13 @@ state. Rules 1, 2 and 4 change or complete the interface specification.
 1. A header waits while an updater request for its slot has been transferred
    at the updater port and has not reached its bank, held requests included.
    A request transferred at the edge at which the header is taken counts as
-   later than the header. It is held and made after the rebuild. The RTL now
-   claims the header first and sets its busy bit (Specification, Section 2.1),
-   so that only requests transferred before the claim extend the wait. The
-   models keep the rule as stated here and have not been run on the claim.
+   later than the header. It is held and made after the rebuild. This is the
+   rule that the models check.
+
+   The RTL's rule differs: the decoder claims the header first and sets its
+   busy bit (Specification, Section 2.1), and only requests transferred
+   before the claim extend the wait. That claim rule has not been
+   model-checked.
 2. A request that cannot pass the stall, because the bank's updater stop is
    low or a held request takes the output that cycle, waits in the hold
    buffer behind older requests of its slot. ``upd_ready`` then falls only

@@ -174,8 +174,8 @@ take it, may leave while its slot is busy, since a claimed header waits for it.
 
 The decoder claims no header while eight slots are busy or hold late requests.
 A book stays busy after its lane's ``book_freed`` pulse until its last words
-are in the banks, so without this bound a lane could hold a third busy book
-(twelve busy bits were seen at once under bank contention). The bound is a
+are in the banks, so without this bound a lane could hold a third busy book.
+The bound is a
 popcount of the decoder's registered per-slot claimable bits, with the
 claim counted at its edge. A slot counts from its claim until the edge after
 its busy bit has fallen and its last late request has left, so the count is
@@ -196,9 +196,8 @@ before the claim edge *C* has not reached its bank. The request may be in the
 port register, the stall register, the hold buffer, the output register or
 the in-flight queue, so early held requests count. A request transferred at
 *C* or later is late. Its stall decision sees the busy bit set, so it is held
-and made after the rebuild, and it never extends the wait. The wait is
-therefore bounded, while a wait on every request of the slot was renewed by
-each new request of a steady updater stream and never ended. Counting from
+and made after the rebuild, and it never extends the wait, so the wait is
+bounded by the requests transferred before *C*. Counting from
 the stall instead of the port leaves two windows in which an older write lands
 on a rebuilt level (Bank Protocol Models, Section 5.5).
 
@@ -348,8 +347,9 @@ in a beat, gaps in the replay and bank contention all lower the rate, and the
 fixed cost of each side weighs more on a short side. The target is 3.0 levels
 per cycle on the testbench's ``workload`` run. It replays 32 books of 28 to 32
 levels a side in random slot order, four open at a time with one record of each
-in every beat, and a new book starts as soon as one ends. Updater requests come
-in about 40% and consumer reads in about 20% of cycles. The rate counts
+in every beat, and a new book starts as soon as one ends. Updater requests go,
+in about 40% of cycles, only to slots whose book has already been rebuilt, and
+consumer reads, in about 20% of cycles, to any level word. The rate counts
 2 x ``DEPTH`` level words a book, empty ranks included, over the cycles from the
 first accepted beat to the last busy bit falling. The book sizes and the
 arrangement decide the figure: full 32-level books in four staggered streams
@@ -1147,9 +1147,10 @@ most eight books are busy at once.
 Run              Checks
 ===============  ==========================================================================
 ``workload``     32 books of 28 to 32 levels a side in random slot order, four open at a
-                 time, with updater requests in about 40% and consumer reads in about 20%
-                 of cycles (Section 2.4). Prints ``FIGURE rebuild_levels_per_cycle`` and
-                 gives the activity for power.
+                 time. Updater requests go, in about 40% of cycles, only to slots whose
+                 book has already been rebuilt, and consumer reads, in about 20% of
+                 cycles, to any level word (Section 2.4). Prints
+                 ``FIGURE rebuild_levels_per_cycle`` and gives the activity for power.
 ``stalls``       Updater requests racing headers on several books are held in order while
                  updates to other books complete
 ``collisions``   Consumer and updater meeting on one word or bank, with the outcomes of

@@ -110,8 +110,11 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 `DEPTH` was set to 32 from the first synthesis of every level
 (`runs/depth.rst`). The protocol model of the bank's ordering runs in 16
 configurations (`make model`, about 26 minutes on 4 threads, outside CI),
-with the skid queues' port register and five entries; with the design's
-rules none finds an error (`doc/protocol_model.rst`).
+with the skid queues' port register and five entries. The models check the
+header rule of Bank Protocol Models, Section 6, rule 1 (a header waits on
+every request of its slot transferred before it is taken), and on that rule
+none finds an error. The RTL's claim rule (Specification, Section 2.1) has
+not been model-checked.
 
 ## RTL freeze
 
