@@ -241,8 +241,8 @@ if {[info exists flop_buffered_ports]} {
       continue
     }
     set buffer [odb::dbInst_create $block $port_buffer port_buffer_$flop_ports_buffered]
-    set new_net [odb::dbNet_create $block port_net_$flop_ports_buffered]
     if {[$bterm getIoType] eq "INPUT"} {
+      set new_net [odb::dbNet_create $block port_net_$flop_ports_buffered]
       foreach iterm $others {
         $iterm disconnect
         $iterm connect $new_net
@@ -250,6 +250,11 @@ if {[info exists flop_buffered_ports]} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $new_net
     } else {
+      # The port keeps a net of its own name. Left on the inner net, the
+      # name made a netlist in which the port and the buffer's input were
+      # one wire (assign scan_out[11] = scan_out[11]).
+      $net rename port_net_$flop_ports_buffered
+      set new_net [odb::dbNet_create $block $name]
       $bterm disconnect
       $bterm connect $new_net
       [$buffer findITerm A] connect $net
