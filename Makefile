@@ -30,10 +30,11 @@ RTL_obr_engine := rtl/obr_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/sort
                   $(wildcard rtl/level_bank/*.sv) $(wildcard rtl/top/*.sv)
 
 # A level's route settings are read by the route stage only, so that a
-# change to them restarts the flow there; its ECO settings likewise.
+# change to them restarts the flow there; its tree and ECO settings likewise.
+CTS_SETTINGS   := $(wildcard flow/levels/$(LEVEL)/cts_settings.tcl)
 ROUTE_SETTINGS := $(wildcard flow/levels/$(LEVEL)/route_settings.tcl)
 ECO_SETTINGS   := $(wildcard flow/levels/$(LEVEL)/eco_settings.tcl)
-SETTINGS       := flow/platform.tcl $(filter-out $(ROUTE_SETTINGS) $(ECO_SETTINGS),$(wildcard flow/levels/$(LEVEL)/*.tcl))
+SETTINGS       := flow/platform.tcl $(filter-out $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS),$(wildcard flow/levels/$(LEVEL)/*.tcl))
 SDC            := constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
 OPEN           := flow/open.tcl $(SETTINGS) $(SDC)
 
@@ -56,7 +57,7 @@ INPUTS_1_synth     := flow/synth.tcl flow/scan_flops.v flow/abc_speed.script flo
 INPUTS_2_floorplan := flow/floorplan.tcl $(PDN) $(OPEN) $(FLOW_DIR)/1_synth.v $(VIEWS)
 INPUTS_3_1_gplace  := flow/global_place.tcl flow/spares.tcl $(OPEN) $(FLOW_DIR)/2_floorplan.odb $(VIEWS)
 INPUTS_3_place     := flow/place.tcl flow/layout_image.py $(OPEN) $(FLOW_DIR)/3_1_gplace.odb $(VIEWS)
-INPUTS_4_cts       := flow/backend.tcl flow/cts.tcl flow/clock_gates.tcl flow/partition_clocks.tcl flow/scan_stitch.tcl $(OPEN) $(FLOW_DIR)/3_place.odb $(VIEWS)
+INPUTS_4_cts       := flow/backend.tcl flow/cts.tcl flow/clock_gates.tcl flow/partition_clocks.tcl flow/scan_stitch.tcl $(CTS_SETTINGS) $(OPEN) $(FLOW_DIR)/3_place.odb $(VIEWS)
 INPUTS_5_1_groute  := flow/backend.tcl flow/groute.tcl flow/route_layers.tcl $(ROUTE_SETTINGS) $(OPEN) $(FLOW_DIR)/4_cts.odb $(VIEWS)
 INPUTS_5_route     := flow/backend.tcl flow/route.tcl flow/route_layers.tcl $(ROUTE_SETTINGS) $(OPEN) $(FLOW_DIR)/5_1_groute.odb $(VIEWS)
 INPUTS_5_2_eco     := flow/backend.tcl flow/eco.tcl flow/route_layers.tcl $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(OPEN) $(FLOW_DIR)/5_route.odb $(VIEWS)

@@ -4,6 +4,9 @@
 # ============================================================================
 
 source flow/open.tcl
+if {[file exists flow/levels/$level/cts_settings.tcl]} {
+  source flow/levels/$level/cts_settings.tcl
+}
 read_corner_views
 read_db $out_dir/3_place.odb
 read_constraints func
@@ -211,6 +214,39 @@ foreach {memory pin original} $memory_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Early launch
+# ----------------------------------------------------------------------------
+# A level may name registers whose launch paths are its worst while their
+# own inputs have time to spare (early_clock_registers). Each takes its clock
+# one stage up the register tree, ahead of its leaf buffer, and hold repair
+# below mends the short paths that it launches.
+set early_report {}
+if {[info exists early_clock_registers]} {
+  foreach pattern $early_clock_registers {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set leaf [$clock_pin getNet]
+      set leaf_driver [[[$leaf getFirstDriverInst] getMaster] getName]
+      set above [clock_net_above $leaf]
+      if {$above eq "NULL" || [string match ICG* $leaf_driver]} {
+        error "[$inst getName] has no ungated clock stage above [$leaf getName]"
+      }
+      $clock_pin disconnect
+      $clock_pin connect $above
+      lappend early_report "[$inst getName] from [$leaf getName] to [$above getName]"
+      incr moved
+    }
+    if {!$moved} {
+      error "early_clock_registers: $pattern matches no register"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Chains are stitched on the built tree, so that they can follow its leaves.
@@ -322,4 +358,5 @@ report_checks -path_delay max -group_path_count 5 -scenes slow -digits 1 \
 report_checks -path_delay min -group_path_count 5 -scenes fast -digits 1 >> $report
 report_clock_skew -digits 1 >> $report
 write_flow_summary $out_dir/cts_report.txt [list memory_clocks [join $memory_report "\n  "] \
+  early_clocks [join $early_report "\n  "] \
   clock_trunks [join $trunk_report "\n  "] partition_clocks [join $partition_report "\n  "]]
