@@ -7,9 +7,12 @@ design = "design.json"
 patience = 4
 
 # The top's own build folder; -D top_flow=... judges a top that was built
-# in another folder on the same partitions.
+# in another folder, and -D bank_flow=... or lane_flow=... takes a
+# partition's views from another build folder.
 [vars]
-top_flow = "build/flow"
+top_flow  = "build/flow"
+bank_flow = "build/flow"
+lane_flow = "build/flow"
 
 [files]
 synth = "$top_flow/obr_engine/1_synth.v"
@@ -36,15 +39,15 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "sort_lane"
-lef  = "build/flow/sort_lane/sort_lane.lef"
-gds  = "build/flow/sort_lane/6_final.gds"
-lib  = { slow = "build/flow/sort_lane/sort_lane_slow.lib", fast = "build/flow/sort_lane/sort_lane_fast.lib", typical = "build/flow/sort_lane/sort_lane_typical.lib" }
+lef  = "$lane_flow/sort_lane/sort_lane.lef"
+gds  = "$lane_flow/sort_lane/6_final.gds"
+lib  = { slow = "$lane_flow/sort_lane/sort_lane_slow.lib", fast = "$lane_flow/sort_lane/sort_lane_fast.lib", typical = "$lane_flow/sort_lane/sort_lane_typical.lib" }
 
 [[macro]]
 name = "level_bank"
-lef  = "build/flow/level_bank/level_bank.lef"
-gds  = "build/flow/level_bank/6_final.gds"
-lib  = { slow = "build/flow/level_bank/level_bank_slow.lib", fast = "build/flow/level_bank/level_bank_fast.lib", typical = "build/flow/level_bank/level_bank_typical.lib" }
+lef  = "$bank_flow/level_bank/level_bank.lef"
+gds  = "$bank_flow/level_bank/6_final.gds"
+lib  = { slow = "$bank_flow/level_bank/level_bank_slow.lib", fast = "$bank_flow/level_bank/level_bank_fast.lib", typical = "$bank_flow/level_bank/level_bank_typical.lib" }
 
 # Reserved record fields
 [[allow]]
