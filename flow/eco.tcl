@@ -126,6 +126,60 @@ proc swap_thresholds {block margin max_passes} {
   }
 }
 
+# Cells on the data part of each path short of hold move one threshold
+# flavour slower a pass (SLVT to LVT to RVT), where every path through the
+# cell keeps the setup margin and 50 ps more for the slower cell. Only
+# hold that the tree stage's repair met and the routed wires took away is
+# left to this pass, at the top a port or partition input a few
+# picoseconds short at a late-clocked register.
+proc slow_hold_paths {block setup_keep max_passes} {
+  set slower {SL L L R}
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_register_clock]} {
+          break
+        }
+        foreach inst [get_cells -quiet -of_objects $pin] {
+          dict set candidates [get_full_name $inst] $inst
+        }
+      }
+    }
+    set count 0
+    dict for {name inst} $candidates {
+      if {![regexp {^(.*)_(SL|L)$} [get_property $inst ref_name] -> base flavour]} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $inst]
+      set keeps_setup 1
+      foreach iterm [$db_inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set keeps_setup 0
+        }
+      }
+      foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $setup_keep + 50} {
+          set keeps_setup 0
+        }
+      }
+      set lib_cell [get_lib_cells -quiet */${base}_[dict get $slower $flavour]]
+      if {!$keeps_setup || ![llength $lib_cell]} {
+        continue
+      }
+      replace_cell $inst [lindex $lib_cell 0]
+      incr count
+    }
+    puts "hold pass $pass: [dict size $candidates] cells on short paths, $count swapped, hold [slack_figure min], setup [slack_figure max]"
+    if {$count == 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} {
+      break
+    }
+  }
+}
+
 proc slack_figure {min_max} {
   format "%.1f ps (TNS %.1f)" [sta::time_sta_ui [sta::worst_slack_cmd $min_max]] \
     [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]]
@@ -180,6 +234,7 @@ if {$eco_moves eq "vt"} {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
   swap_thresholds $block $setup_margin 12
+  slow_hold_paths $block $setup_margin 4
   set swapped 0
   set swapped_to {}
   foreach inst [$block getInsts] {
