@@ -126,18 +126,20 @@ proc swap_thresholds {block margin max_passes} {
   }
 }
 
-# Cells on the data part of each path short of hold move one threshold
-# flavour slower a pass (SLVT to LVT to RVT), where every path through the
-# cell keeps the setup margin and 50 ps more for the slower cell. Only
-# hold that the tree stage's repair met and the routed wires took away is
-# left to this pass, at the top a port or partition input a few
-# picoseconds short at a late-clocked register.
-proc slow_hold_paths {block setup_keep max_passes} {
+# Cells on the data part of each path short of the hold target move one
+# threshold flavour slower a pass (SLVT to LVT to RVT), where every path
+# through the cell keeps the setup margin and 50 ps more for the slower
+# cell. Only hold that the tree stage's repair met and the routed wires
+# took away is left to this pass, at the top a port or partition input a
+# few picoseconds short at a late-clocked register. The stage aims at 0:
+# aimed at the 15 ps margin, 226 swaps on the routed top left the worst
+# endpoint at +0.1 ps, against +1.1 ps with six.
+proc slow_hold_paths {block hold_target setup_keep max_passes} {
   set slower {SL L L R}
   for {set pass 1} {$pass <= $max_passes} {incr pass} {
     set candidates {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
-                        -endpoint_path_count 1 -slack_max 0] {
+                        -endpoint_path_count 1 -slack_max $hold_target] {
       foreach pin [[$path_end path] pins] {
         if {[get_property $pin is_register_clock]} {
           break
@@ -170,11 +172,21 @@ proc slow_hold_paths {block setup_keep max_passes} {
       if {!$keeps_setup || ![llength $lib_cell]} {
         continue
       }
+      # A swap that lowers the worst setup slack below the margin is taken
+      # back. Without this check one swap read -1,122.8 ps of setup on the
+      # routed top, with 822 cells slower.
+      set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set original [get_lib_cells */[get_property $inst ref_name]]
       replace_cell $inst [lindex $lib_cell 0]
+      set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      if {$setup_after < min($setup_before, $setup_keep)} {
+        replace_cell $inst [lindex $original 0]
+        continue
+      }
       incr count
     }
     puts "hold pass $pass: [dict size $candidates] cells on short paths, $count swapped, hold [slack_figure min], setup [slack_figure max]"
-    if {$count == 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} {
+    if {$count == 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_target} {
       break
     }
   }
@@ -234,7 +246,7 @@ if {$eco_moves eq "vt"} {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
   swap_thresholds $block $setup_margin 12
-  slow_hold_paths $block $setup_margin 4
+  slow_hold_paths $block 0 $setup_margin 4
   set swapped 0
   set swapped_to {}
   foreach inst [$block getInsts] {
