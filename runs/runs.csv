@@ -70,3 +70,5 @@ level_bank-25,level_bank,bank-skew branch (three repeaters ahead of the memory p
 obr_engine-24,obr_engine,8a8c17f RTL on the placement stage of 22185ee (every decoder register to the pockets),global route: 181486 overflows and twice the wire length; withdrawn,-14.0,-14.0,-7.0,181486,,,,26669
 obr_engine-26,obr_engine,branch top-claim-regs (claim state and busy registers to the pockets),global route stopped: first route 19450 overflows; withdrawn,7.4,0.0,-7.0,19450,,4379.6,,25898
 obr_engine-25,obr_engine,8a8c17f RTL on the flow of 1338331 (northern decoder cells to the pockets only),global route: first route 0 overflows; 39 after repair (north strip above the bank's north-west corner); repair setup +10.1 ps,10.1,0.0,,39,,4378.1,,25930
+obr_engine-27,obr_engine,88dcbe9 route settings on obr_engine-25's placement (tree stage of e9ad3dc),detailed route 0 violations after 17 passes; threshold-only ECO with the hold pass of b0e18e0; sign-off setup +10.7 ps and hold +0.1 ps,10.7,0.0,0.1,0,0,4463.5,14.9,26559
+level_bank-26,level_bank,ef8223a early launch of the lane queues' head_valid on level_bank-23's placement,global route 0 overflows; setup -113.9 ps after repair (level_bank-24: -82.3 ps),-113.9,-6029.1,12.6,0,,5365.1,,35389

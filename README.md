@@ -14,27 +14,25 @@ the 10% derate (55 ps each), and the top's ingress decoder claims a header
 before a lane takes it, so that a steady updater stream cannot stop a
 rebuild, with at most eight books busy and a 35-place hold buffer
 (Interfaces, Sections 6 and 7). The lane, rebuilt on those constraints,
-signs off (`SIGNOFF PASS`, sort_lane-16). The bank routes clean and its
-sign-off run passes 25 checks, routing, DRC, LVS, IR drop, clocks, port
-buffers and hold among them (level_bank-24), and leaves open setup
-(-150.5 ps on 194 crossbar endpoints at SS, met at TT and FF) and slew. A
-later clock at the memories' pin flops gained 17.5 ps of setup but broke
-hold, port skew and slew, and was withdrawn (level_bank-25). The top on
-the RTL with the claim has eleven scan chains of its own, and its first
-global route on the routed partitions' views is free of overflow with
-setup met after repair (obr_engine-25, +10.1 ps); 39 overflows above the
-bank's north-west corner remain after repair, and the top has not been
-routed in detail on that RTL. Its last routed database, sign-off run and IR
-figures (obr_engine-19 and obr_engine-20b, below and in `signoff/pending`)
-are of the RTL before the claim, on the partitions of level_bank-22 and
-sort_lane-14. Each miss stands in `signoff/pending`.
+signs off (`SIGNOFF PASS`, sort_lane-16, judged again on the current
+sources as sort_lane-16b). The top on the RTL with the claim is routed
+clean on the routed partitions' views (obr_engine-27): 0 router
+violations, and sign-off passes routing, LVS, DRC, port buffers and every
+setup and hold item (+10.7 ps setup at SS, +0.1 ps hold). It leaves open
+IR drop (VDD 2.59% over the bank, VSS 4.95% at the east channel's column 3
+clock spine), 476 slew misses, one clock leaf at 171.4 ps of slew, the
+bank's own run and its record. The bank routes clean and its sign-off run
+passes 25 checks (level_bank-24), and leaves open setup (-150.5 ps on 194
+crossbar endpoints at SS, met at TT and FF) and slew. Each miss stands in
+`signoff/pending`.
 
 Revision A1, the metal-only respin with updater aging at the bank arbiters
 and a sticky stall flag, has not been implemented yet: the Makefile builds
 revision A0 only, and no A1 patch, ECO script, sign-off configuration or
 layer comparison exists.
 
-<img src="runs/sort_lane-16.png" width="360" alt="sort_lane routed: register file on the west edge, logic and straps over the core">
+<img src="runs/obr_engine-27.png" width="480" alt="obr_engine routed: the bank in the centre, two lanes on each side, the strips and channels between">
+<img src="runs/sort_lane-16.png" width="240" alt="sort_lane routed: register file on the west edge, logic and straps over the core">
 
 ## Targets and measured results
 
@@ -64,12 +62,12 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `obr_engine` global route | no overflow | 0 overflows; after repair setup +10.6 ps, hold +14.8 ps, 23,182 cells, 0 overflows (obr_engine-11: -40.7 ps) | obr_engine-12 run b | `7f0ecf5` |
 | `obr_engine` on level_bank-15's early views | 0 violations; 0 ps | placement +38.9 ps; global route +10.0 / +13.1 ps, 0 overflows; detailed route 712 violations after pass 14, nearly all at x 240 to 280 um in the south strip (86 to 91% fill); capped at 12 passes, extracted func setup -101.0 ps, hold -44.0 ps with 794 left; a 70% fill cap on the moved cells read -71.9 ps at placement and was withdrawn | obr_engine-13 | `2552fa1` |
 | `obr_engine` detailed route and final database | 0 violations; 0 ps | with the decoder's logic moved south: 7 router violations from the 32nd pass to the 43rd, stopped, no routed database (obr_engine-12 run b, `7f0ecf5`); before the move: 0 router violations, extracted func setup -161.3 ps, hold +5.3 ps, and the ECO left 3,065 router violations (obr_engine-11 run c, `a83ed50`) | obr_engine-12, obr_engine-11 | |
-| SLVT share | at most 28% of cells | lane 7.5% (sort_lane-16); bank 13.9% after the threshold-only ECO (level_bank-23); top 5.1% after it (obr_engine-20), on the RTL before the claim | `make layout-figures` on each routed database | `7805550` for the ECO stage |
-| Spares | at least 2% of area, every point within 30 um | lane 3.15% / 20.1 um (sort_lane-16; 30.1 um on the coarser grid of sort_lane-15); bank 2.65% / 22.3 um (level_bank-23); top 3.55% / 14.3 um (obr_engine-20), all routed | `make layout-figures` on each routed database | `9cc1fe5` lane grid |
-| Utilization | 56% at the start | lane 60.7% routed (sort_lane-16); bank 55.9% planned, 60.7% placed, 68.5% routed (level_bank-23); top 13.9% of the die routed, its strips' starting figure held by `check_floorplan` (obr_engine-20) | `make layout-figures` | |
+| SLVT share | at most 28% of cells | lane 7.5% (sort_lane-16); bank 13.9% after the threshold-only ECO (level_bank-23); top 3.6% after it (obr_engine-27, RTL with the claim) | `make layout-figures` on each routed database | `7805550` for the ECO stage, `b0e18e0` |
+| Spares | at least 2% of area, every point within 30 um | lane 3.15% / 20.1 um (sort_lane-16; 30.1 um on the coarser grid of sort_lane-15); bank 2.65% / 22.3 um (level_bank-23); top 3.20% / 15.3 um (obr_engine-27), all routed | `make layout-figures` on each routed database | `9cc1fe5` lane grid |
+| Utilization | 56% at the start | lane 60.7% routed (sort_lane-16); bank 55.9% planned, 60.7% placed, 68.5% routed (level_bank-23); top 14.9% of the die routed, its strips' starting figure held by `check_floorplan` (obr_engine-27) | `make layout-figures` | |
 | Scan chains | at most 600 flops and one clock a chain | lane 8 x 407-417, bank 10 x 554-570 (stitch reports of sort_lane-10 and level_bank-07); top on the RTL with the claim 10 x 449-584 on `core_clk` (bits 0, 1 and 10 on the south edge, 2 to 8 on the north) and 1 x 55 on `reg_clk` | stitch reports of sort_lane-10, level_bank-07, obr_engine-22 | `b0a5fa7` (eleventh top chain) |
-| Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (sort_lane-16); bank 10 of 10 on its final netlist (level_bank-23); top 52 of 52 through every level's final netlist (obr_engine-20, on the RTL before the claim) | `make scan-shift` | |
-| Total placed cells | about 125,000 | 4 x 20,499 + 34,859 + 23,474 = 140,329 (the top's figure is obr_engine-20b's, on the RTL before the claim) | sort_lane-16, level_bank-23, obr_engine-20b | |
+| Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (sort_lane-16); bank 10 of 10 on its final netlist (level_bank-23); top 53 of 53 through every level's final netlist (obr_engine-27 with level_bank-24 and sort_lane-16, RTL with the claim) | `make scan-shift` | |
+| Total placed cells | about 125,000 | 4 x 20,499 + 34,866 + 26,559 = 143,421 | sort_lane-16, level_bank-24, obr_engine-27 | |
 | `level_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; failed: lvs (170 shorts), routing (3,049 markers), drc (136 markers on 51 of 252 windows), electrical (1,386 slew misses, 3 ports without a buffer), slack, ir, mutants (control 65%, since mended by the bench) | level_bank-16 | flow of `c07386f`, route stage `513effa` |
 | `level_bank` setup and hold, sign-off | 0 ps or more | func setup -137.7 ps at SS (882 endpoints), hold -47.2 ps at FF (`cons_req_addr[7]`); shift setup +7,128 ps, hold -47.2 ps; the ECO stage's repair reached -55.5 / -8.0 ps but its incremental global route did not end (level_bank-17) | level_bank-16 | |
 | `level_bank` static IR drop | at most 0.5% a rail | 1.03% VDD, 0.80% VSS, at the clock tree's buffers in the centre spine | level_bank-16 | |
@@ -87,7 +85,7 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `obr_engine` detailed route on the routed views of sort_lane-14 and level_bank-20 | 0 violations | 174 router violations after a cap of 20 passes (4 h 30 min on 8 threads); 283 of the 285 after pass 12 at the south-east spot (240 to 280 um by 0 to 20 um); placement to global route taken from obr_engine-18; final stage, GDS and sign-off not reached in the session | obr_engine-19 | route stage of `2f2454c` |
 | Top grid: both rails of each channel's M5 pair stacked to M8 | every M5 stripe stacked | east channel VSS stripe 2 stacks at an offset of 0.300 um, 23 at 0.636 um (VSS over the die 513 to 534, VDD 532); floorplan only, IR not yet measured on it | obr_engine-19 (grid probe) | `d69d0ff` |
 | `level_bank` ECO stage on the routed database | 0 violations; 0 ps | repair's own slack -100.7 to -20.5 ps, hold -11.5 to +8.9 ps, 316 + 198 buffers; the router rerouted the whole bank from 523,569 guides: 48,755 violations after pass 0, 416 after pass 15, unfinished | level_bank-21 | `b8d95ca` |
-| Flat timing, every level's final netlist and SPEF | 0 ps or more | func slow setup -37.9 ps (38 endpoints, inside the bank), hold -40.6 ps at `scan_in[51]` into the bank's unbuffered `scan_in[9]`; func fast hold -20.0 ps at the same input and -7.0 to 0.0 ps at 7 more endpoints; shift slow +561.6 / -49.1 ps, shift fast +722.5 / -25.9 ps (`make flat-timing`); on obr_engine-19 with level_bank-20 func slow setup read -125.3 ps | obr_engine-20 with level_bank-22 and sort_lane-14 | `7805550` ECO stage |
+| Flat timing, every level's final netlist and SPEF | 0 ps or more | on obr_engine-27 after the hold pass with level_bank-24 and sort_lane-16: func slow setup -150.5 ps (176 endpoints, all inside the bank, as the bank alone), hold +23.5 ps; func fast hold -12.4 ps at 5 endpoints (`u_bank/done_slot[1]` to `u_busy.done_slot_q[1]`, met in the top's own timing); shift slow +515.3 / +17.1 ps, shift fast +686.7 / -12.4 ps (`make flat-timing`); before the hold pass func fast hold read -21.9 ps at `scan_in[2]` | obr_engine-27 | `b0e18e0` ECO stage |
 | `obr_engine` final database, GDS and sign-off on the partitions' routed views | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed; failed: record (setup against obr_engine-15's); open: routing (168 violations by sign-off's count, 174 by the router's), LVS (16 shorts), DRC (16 markers in the 166 windows drawn), all at the south-east spot; slack (func setup -102.8 ps at SS on 83 endpoints, hold -20.4 ps at SS at `scan_in[51]` into the bank's `scan_in[9]`, -5.2 ps at FF on 6 endpoints), electrical (304 slew misses at SS, 85 ports without a buffer), clocks (clock slew 161.9 ps at TT at 36 pins), IR (2.82% VDD, 5.83% VSS), levels; ECO stage not run | obr_engine-19 | route stage of `2f2454c`, final stage of `b8d95ca` (ECO=0) |
 | `level_bank` threshold-only ECO on the routed database, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, routing, DRC, LVS, IR drop (0.345%) and clocks (latency 324.0 ps, skew 86.6 ps, port skew 42.2 ps, clock slew 44.6 ps) among them; 3,646 cells one or two flavours faster; open: setup -37.9 ps at SS on 47 endpoints (+43.4 ps TT, +75.8 ps FF; -125.3 ps before), hold -5.7 ps at SS at `scan_in[9]` and -0.3 ps at FF at one scan input, 1,305 slew misses at SS and one capacitance miss, record; scan shift 10 of 10 chains; SLVT 13.2%, spares 2.66% / 22.4 um, utilization 68.1% | level_bank-22 | `7805550` ECO stage on level_bank-20 |
 | `obr_engine` threshold-only ECO on the routed top, sign-off | SIGNOFF PASS | 314 cells faster; setup met at SS, TT and FF (flow's figure +10.2 ps at SS, -102.8 ps before); sign-off (obr_engine-20b) SIGNOFF OPEN, 21 checks passed; setup +10.2 ps SS, +175.7 ps TT, +240.6 ps FF, shift +545.8 ps; open: routing (168), LVS (16 shorts), DRC (16 markers), slack (hold -20.5 ps at SS at `scan_in[51]` into the bank's `scan_in[9]`, -5.2 ps at FF on 6 endpoints), electrical (304 slew misses, 85 ports without a buffer), clocks (slew 161.9 ps at TT), IR (2.82% VDD, 5.84% VSS), levels (level_bank-22 is OPEN), record; power 160.9 mW; the first run, started before level_bank-22 ended, counted no bank power and is void | obr_engine-20 | `7805550` ECO stage on obr_engine-19 |
@@ -102,6 +100,11 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `obr_engine` every decoder register moved to the pockets | 0 overflows | wire length 1,120,170 um (493,321 before) and 181,486 overflows; withdrawn | obr_engine-24 | `22185ee` |
 | `obr_engine` northern decoder cells in the pockets under the lanes only | 0 overflows; 0 ps | placement -33.6 ps; tree +13.7 / -7.0 ps, 25,930 cells; first global route 0 overflows, 446,699 um; after repair setup +10.1 ps, hold margin met, 39 overflows above the bank's north-west corner (the stall's hold-buffer nets), stage stopped; the claim state and busy registers moved as well gave 19,450 (obr_engine-26, withdrawn) | obr_engine-25 | `1338331` |
 | `level_bank` later clock at the memories' pin flops | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; setup -133.0 ps at SS (147 endpoints); failed clocks (port skew 66.9 ps at a chain-end data register); hold -20.3 ps at FF on 78 data register inputs, 2,066 slew misses after a GRT-0228 fallback; withdrawn | level_bank-25 | `5567133` (branch `bank-skew`) |
+| `obr_engine` global route after repair on the RTL with the claim | 0 overflows | 0 overflows after repair with M4 and M6 keeping 0.05 at the top (39 at 0.15, obr_engine-25); setup +10.7 ps, hold +15.0 ps, 26,559 cells | obr_engine-27 | `88dcbe9` |
+| `obr_engine` detailed route on the RTL with the claim | 0 violations | 0 violations after 17 passes, 1 h 20 min on 8 threads (18,559 after pass 0) | obr_engine-27 | `88dcbe9` |
+| `obr_engine` final database on the RTL with the claim, sign-off | SIGNOFF PASS | SIGNOFF OPEN expected from obr_engine-27b; obr_engine-27 (before the ECO's hold pass): routing, LVS, DRC, port buffers, equivalence, crossings, gate simulation and mutants pass; setup +10.7 ps SS (met at TT and FF); open: IR (VDD 2.59%, VSS 4.95%), 476 slew misses at SS, clock slew 171.4 ps at TT at 36 pins, levels, record; after the hold pass (`b0e18e0`, six cells slower) every setup and hold item passes, hold +0.1 ps (obr_engine-27c, `--only slack`); power 161.7 mW; scan shift 53 of 53 chains | obr_engine-27, obr_engine-27c | `b0e18e0` |
+| Clock report on obr_engine-27 (flat, level_bank-24, sort_lane-16) | 150 ps at SS, partitions balanced to the top | mean arrival at SS: top registers 436.1 ps, lanes 407.2 to 462.1 ps, bank 421.6 ps; skew over all 24,729 sinks 132.7 ps at SS, 115.8 ps at FF; top registers against the partitions' mean +6.5 ps; alone at SS the lane's insertion is 160.3 ps mean (over by 10.3 ps) and the bank's 316.0 ps (over by 166.0 ps) | obr_engine-27 | `make clock-report` |
+| Top IR drop fed along each strap under a pad (probe) | 2.5% a rail | VDD 2.31%, VSS 4.42%, both at the east channel's column 3 trunk (against 2.59% and 4.95% fed at one point a strap) | obr_engine-27 IR probe | `signoff run --only ir` on a copy |
 | Revision A1 setup and hold, both modes | 0 ps or more | open: A1 not implemented | none | |
 | Revision A1 layers | only metal and via layers changed (empty layer XOR against A0) | open: A1 not implemented | none | |
 | Revision A1 changes | every change built from spares | open: A1 not implemented | none | |
@@ -147,17 +150,23 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
 
 ## Open items
 
-- The top has not been routed in detail on the RTL with the claim. On the
-  routed partitions' views (sort_lane-16, level_bank-24) its first global
-  route is free of overflow and repair meets setup (+10.1 ps) and the hold
-  margin (obr_engine-25), but the final reroute after repair leaves 39
-  overflows above the bank's north-west corner, where the stall's
-  hold-buffer nets cross from the pocket above lane 1 into the strip above
-  the bank; the stage stops there. Every top sign-off figure below is of
-  the RTL before the claim. The decoder's placement took three runs
-  (obr_engine-22 to obr_engine-24): cells moved south had been packed at
-  the bank's south-east corner, and moving every decoder register to the
-  pockets doubled the wire length.
+- `obr_engine` (obr_engine-27, RTL with the claim): routed clean and
+  passing every timing item, it leaves IR drop, slew, clock slew, levels
+  and record open. IR: VDD 2.59% at the bank's centre and VSS 4.95% at
+  the column 3 spine buffer in the east channel, where one M5 pair
+  reaches M8 beside the trunk's buffers. Fed along the 16 um of each
+  strap under a pad rather than at one point (probe), VDD reads 2.31% and
+  VSS 4.42%, both at that trunk, so the channel's grid is the next fix.
+  The grid also differs from the strap plan of Specification, Section
+  7.3: over the bank, M8 runs one strap of alternate rails in each gap
+  between the bank's M6 pairs (pairs every 10.8 um), not pairs every
+  5 um.
+  Slew: 476 long nets at SS, which the threshold-only patch cannot
+  buffer. Clock slew: one leaf of the north trunk's register tree drives
+  14 sinks from x = 10 to 250 um (171.4 ps at TT). The final stage's own
+  report reads shift hold -8.0 ps at `scan_in[2]`, which sign-off's
+  timing does not (+0.1 ps worst hold); flat timing reads the top's hold
+  a few picoseconds worse than the top alone.
 - Bench weaknesses: the case of `upd_race` that catches a lost in-flight
   record of slot 15 (a write held about 30 edges on its way to bank 14)
   rests on fixed waits, and catches that mutant at 3 of 7 wait lengths
@@ -186,46 +195,20 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
   416 after pass 15 in almost six hours (level_bank-21). With guides on
   28 changed nets only, the router still rewrote every other net of the
   lane (eco-route-probe). So the bank and the top take the threshold-only
-  patch (`eco_settings.tcl`), which
-  keeps every wire. A hold pass of slower flavours broke the session's
-  setup figure (-5,201 ps) and was withdrawn, cause not traced.
-- `obr_engine`: the detailed route ends its 20-pass cap with 174
-  violations at the south-east spot (obr_engine-19), with 16 shorts and
-  16 DRC markers there; the decoder cells moved south fill the rows of
-  the south strip and the pocket under lane 2 to 77 to 87%, and holding
-  them under the bank or a taller strip did not help at placement
-  (obr_engine-17). Slew (304 misses at SS) and clock slew (161.9 ps at
-  TT at 36 pins) miss at the same spot. On the RTL with the claim the
-  placement stage spreads the moved cells over the pockets under the lanes
-  from `1338331`, which clears that corner at global route
-  (obr_engine-25); no detailed route has tried it yet.
-- `obr_engine` hold (obr_engine-20b, RTL before the claim, when the bank's
-  chains started at bit 42): `scan_in[51]` drove the bank's `scan_in[9]`
-  with no cell between (-20.5 ps at SS; -40.6 ps in flat timing), and 6
-  register paths missed by up to 5.2 ps at FF (`u_decoder.beat_q` to
-  `rec_data`). The tree stage now puts a buffer at each such port.
-- `obr_engine` port buffers: 85 ports, among them `core_rst_n`,
-  `reg_rst_n` and the partitions' scan ports, met a scan flop or a
-  partition pin with no buffer (obr_engine-20b). The tree stage buffers
-  the ports that a level names in `flop_buffered_ports` from `abd2861`
-  (86 at the top, obr_engine-22 and obr_engine-25); no routed top has them
-  yet. Buffering every input that meets a scan flop's D in the placement
-  stage also buffered `scan_en` and 405 of the bank's register inputs and
-  stopped the tree stage's scan check; it was withdrawn (`0bf69e1`).
-- `obr_engine` IR drop: on the grid before `d69d0ff`, VDD drops 2.82% over
-  the bank's centre and VSS 5.84% at the column 3 trunk buffer in the east
-  channel (obr_engine-20b). The same routed top with its grid rebuilt at
-  `d69d0ff` (probe; its signal wires were not checked against the moved
-  M5 stripes) loses the east channel's peak, and VSS then peaks at 4.15%
-  over the bank's centre, where VDD stays at 2.82%: the grid over the
-  bank needs more straps or feed points, and a full top build. The top's
-  grid still differs from the specification's strap plan (obr_engine-01).
-- Flat timing (obr_engine-20 with level_bank-22): setup -37.9 ps inside
-  the bank, hold -40.6 ps at the bank's unbuffered scan input and down
-  to -7.0 ps at 7 more endpoints at FF.
+  patch (`eco_settings.tcl`), which keeps every wire.
+- The ECO stage's hold pass of slower flavours keeps the worst setup
+  slack at the margin by taking back any swap that lowers it (one swap
+  read -1,122.8 ps on the routed top, as the withdrawn hold pass of
+  obr_engine-20 read -5,201 ps); why such a swap breaks the setup figure
+  was not traced.
+- Flat timing (obr_engine-27 with level_bank-24 and sort_lane-16): setup
+  -150.5 ps inside the bank, and hold -12.4 ps at FF at 5 of the busy
+  tracker's done registers on the late column 3 trunk, fed by the bank's
+  `done_slot` outputs; the top's own timing, through the bank's view,
+  meets them.
 - The partitions' insertion delays exceed the specification's 150 ps: the
-  lane's 159.7 ps mean alone at SS, the bank's 309.5 ps (`make
-  clock-report` on obr_engine-20). The skew over all sinks is 177.8 ps
+  lane's 160.3 ps mean alone at SS, the bank's 316.0 ps (`make
+  clock-report` on obr_engine-27). The skew over all sinks is 132.7 ps
   at SS.
 - The full patch on the routed top stopped twice on pins without an
   access point (DRT-1231) and then routed every signal net afresh,
@@ -236,8 +219,9 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
   rebuilt lane and bank have it, and the bank's port buffer check passes
   (level_bank-23).
 - `make signoff` from a clean checkout has not been run to its end: the
-  bank's detailed route takes 1 h 25 min to 2 h 45 min on 7 threads and
-  the top's 4 h 30 min on 8, past a session's length with the rest.
+  bank's detailed route takes 1 h 15 min to 2 h 45 min on 6 or 7 threads
+  and the top's 1 h 20 min on 8 (obr_engine-27), which with the rest is
+  close to a session's length.
 - Mutant survivors at `3a53070` (`signoff run --only
   lock,design,bench,coverage,mutants`, 26 of 30 and 19 of 20 in the top's
   draw; one more survivor would miss the bar): each is argued equivalent under legal
