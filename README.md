@@ -102,7 +102,7 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `level_bank` later clock at the memories' pin flops | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; setup -133.0 ps at SS (147 endpoints); failed clocks (port skew 66.9 ps at a chain-end data register); hold -20.3 ps at FF on 78 data register inputs, 2,066 slew misses after a GRT-0228 fallback; withdrawn | level_bank-25 | `5567133` (branch `bank-skew`) |
 | `obr_engine` global route after repair on the RTL with the claim | 0 overflows | 0 overflows after repair with M4 and M6 keeping 0.05 at the top (39 at 0.15, obr_engine-25); setup +10.7 ps, hold +15.0 ps, 26,559 cells | obr_engine-27 | `88dcbe9` |
 | `obr_engine` detailed route on the RTL with the claim | 0 violations | 0 violations after 17 passes, 1 h 20 min on 8 threads (18,559 after pass 0) | obr_engine-27 | `88dcbe9` |
-| `obr_engine` final database on the RTL with the claim, sign-off | SIGNOFF PASS | SIGNOFF OPEN expected from obr_engine-27b; obr_engine-27 (before the ECO's hold pass): routing, LVS, DRC, port buffers, equivalence, crossings, gate simulation and mutants pass; setup +10.7 ps SS (met at TT and FF); open: IR (VDD 2.59%, VSS 4.95%), 476 slew misses at SS, clock slew 171.4 ps at TT at 36 pins, levels, record; after the hold pass (`b0e18e0`, six cells slower) every setup and hold item passes, hold +0.1 ps (obr_engine-27c, `--only slack`); power 161.7 mW; scan shift 53 of 53 chains | obr_engine-27, obr_engine-27c | `b0e18e0` |
+| `obr_engine` final database on the RTL with the claim, sign-off | SIGNOFF PASS | obr_engine-27b (after the ECO's hold pass) SIGNOFF FAIL only on the slack row left in the pending list, 24 checks passed; obr_engine-27 (before the hold pass): routing, LVS, DRC, port buffers, equivalence, crossings, gate simulation and mutants pass; setup +10.7 ps SS (met at TT and FF); open: IR (VDD 2.59%, VSS 4.95%), 476 slew misses at SS, clock slew 171.4 ps at TT at 36 pins, levels, record; after the hold pass (`b0e18e0`, six cells slower) every setup and hold item passes, hold +0.1 ps (obr_engine-27c, `--only slack`); power 161.7 mW; scan shift 53 of 53 chains | obr_engine-27, obr_engine-27c | `b0e18e0` |
 | Clock report on obr_engine-27 (flat, level_bank-24, sort_lane-16) | 150 ps at SS, partitions balanced to the top | mean arrival at SS: top registers 436.1 ps, lanes 407.2 to 462.1 ps, bank 421.6 ps; skew over all 24,729 sinks 132.7 ps at SS, 115.8 ps at FF; top registers against the partitions' mean +6.5 ps; alone at SS the lane's insertion is 160.3 ps mean (over by 10.3 ps) and the bank's 316.0 ps (over by 166.0 ps) | obr_engine-27 | `make clock-report` |
 | Top IR drop fed along each strap under a pad (probe) | 2.5% a rail | VDD 2.31%, VSS 4.42%, both at the east channel's column 3 trunk (against 2.59% and 4.95% fed at one point a strap) | obr_engine-27 IR probe | `signoff run --only ir` on a copy |
 | Revision A1 setup and hold, both modes | 0 ps or more | open: A1 not implemented | none | |
