@@ -153,8 +153,10 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
 - `obr_engine` (obr_engine-27, RTL with the claim): routed clean and
   passing every timing item, it leaves IR drop, slew, clock slew, levels
   and record open. IR: VDD 2.59% at the bank's centre and VSS 4.95% at
-  the column 3 spine buffer in the east channel, where one M5 pair
-  reaches M8 beside the trunk's buffers. Fed along the 16 um of each
+  the column 3 spine buffer in the east channel. No M8 crosses that
+  channel between y = 30 and 190 um, and its western VSS M5 stripe stops
+  at the bank's halo, so the trunk's buffers draw VSS along one 0.12 um
+  M5 stripe from the strips. Fed along the 16 um of each
   strap under a pad rather than at one point (probe), VDD reads 2.31% and
   VSS 4.42%, both at that trunk, so the channel's grid is the next fix.
   The grid also differs from the strap plan of Specification, Section
