@@ -44,7 +44,7 @@ match the database's escaped names, and the stage's check caught it.
                  g_lane[0].u_queue.entry_q[74] and [75] into the slices'
                  data registers
    detailed route 33,601 violations after pass 0, 29 after pass 16,
-                 1 from pass 21 to pass 28, 0 after pass 29
+                 1 from pass 21 to pass 29, 0 after pass 30 (1 h 29 min on 6 threads)
    ECO           threshold flavours only: -164.8 ps (TNS -42,827.7) to
                  -80.6 ps (TNS -1,624.6), hold +5.3 ps; 1,684 slew misses
                  before, 1,596 after
@@ -71,3 +71,26 @@ threshold-only patch reaches -80.6 ps, 69.9 ps better than
 level_bank-24. The LEF of this run is the same as level_bank-24's, line
 for line. The early clock alone does not close the crossbar; its paths
 need less logic or wire between the queue heads and the slices.
+
+3 Sign-off
+==========
+
+``signoff run signoff/level_bank.toml -j 8 --out build/signoff/level_bank-26``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL level_bank (not signed off): 24 passed; failed: clocks;
+     open: slack, electrical, record
+   fail setup/func/SS: -0.0806 ns, g_lane[0].u_queue.entry_q[72]$_DFF_P_/QN to
+     g_bank[4].u_slice.data_q[53]$_DFF_P_/D; 86 of 13024 endpoints miss, by 1.63 ns in all
+   fail slew/func/TT (clocks): 170.37 ps (at most 60), g_lane[2].u_queue.head_valid$_DFF_P_/CLK;
+     4 of 5731 pins over
+   fail slew/func/SS: 1535 pins over; worst _23405_/B 0.6569 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst hold10009/Y 23.73 fF (at most 23.04)
+
+Routing, DRC, LVS, IR drop, hold, equivalence, the bench and mutants pass.
+The four moved registers hang directly on second-level nets of the
+register tree, and those nets' wires reach them with 170.4 ps of slew at
+TT; a clock buffer of their own beside them would keep most of the early
+arrival. The clock slew miss was added to the pending list afterwards
+(``d6bf0c1``).
