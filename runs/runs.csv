@@ -72,3 +72,4 @@ obr_engine-26,obr_engine,branch top-claim-regs (claim state and busy registers t
 obr_engine-25,obr_engine,8a8c17f RTL on the flow of 1338331 (northern decoder cells to the pockets only),global route: first route 0 overflows; 39 after repair (north strip above the bank's north-west corner); repair setup +10.1 ps,10.1,0.0,,39,,4378.1,,25930
 obr_engine-27,obr_engine,88dcbe9 route settings on obr_engine-25's placement (tree stage of e9ad3dc),detailed route 0 violations after 17 passes; threshold-only ECO with the hold pass of b0e18e0; sign-off setup +10.7 ps and hold +0.1 ps,10.7,0.0,0.1,0,0,4463.5,14.9,26559
 level_bank-26,level_bank,ef8223a early launch of the lane queues' head_valid on level_bank-23's placement,global route 0 overflows; setup -113.9 ps after repair (level_bank-24: -82.3 ps),-113.9,-6029.1,12.6,0,,5365.1,,35389
+obr_engine-28,obr_engine,obr_engine-27's routed database with b0e18e0's ECO and final stage on level_bank-26's views and GDS,sign-off OPEN: 25 passed; open ir clocks electrical levels record; setup +10.7 ps and hold +0.1 ps,10.7,0.0,0.1,0,0,4463.5,14.9,26559

@@ -16,12 +16,13 @@ rebuild, with at most eight books busy and a 35-place hold buffer
 (Interfaces, Sections 6 and 7). The lane, rebuilt on those constraints,
 signs off (`SIGNOFF PASS`, sort_lane-16, judged again on the current
 sources as sort_lane-16b). The top on the RTL with the claim is routed
-clean on the routed partitions' views (obr_engine-27): 0 router
-violations, and sign-off passes routing, LVS, DRC, port buffers and every
-setup and hold item (+10.7 ps setup at SS, +0.1 ps hold). It leaves open
-IR drop (VDD 2.59% over the bank, VSS 4.95% at the east channel's column 3
-clock spine), 476 slew misses, one clock leaf at 171.4 ps of slew, the
-bank's own run and its record. The bank routes clean and its sign-off run
+clean on the routed partitions' views (obr_engine-27, judged on
+level_bank-26 as obr_engine-28): `SIGNOFF OPEN` with 25 checks passed,
+routing, LVS, DRC, port buffers and every setup and hold item among them
+(+10.7 ps setup at SS, +0.1 ps hold). It leaves open IR drop (VDD 2.59%
+over the bank, VSS 4.95% at the east channel's column 3 clock spine), 476
+slew misses, one clock leaf at 171.4 ps of slew, the bank's own run and
+its record. The bank routes clean and its sign-off run
 passes 24 checks, routing, DRC, LVS, IR drop and hold among them
 (level_bank-26). With its lane queues' `head_valid` registers clocked one
 stage early, its setup miss fell from -150.5 ps on 194 crossbar endpoints
@@ -106,6 +107,7 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `obr_engine` global route after repair on the RTL with the claim | 0 overflows | 0 overflows after repair with M4 and M6 keeping 0.05 at the top (39 at 0.15, obr_engine-25); setup +10.7 ps, hold +15.0 ps, 26,559 cells | obr_engine-27 | `88dcbe9` |
 | `obr_engine` detailed route on the RTL with the claim | 0 violations | 0 violations after 17 passes, 1 h 20 min on 8 threads (18,559 after pass 0) | obr_engine-27 | `88dcbe9` |
 | `obr_engine` final database on the RTL with the claim, sign-off | SIGNOFF PASS | obr_engine-27b (after the ECO's hold pass) SIGNOFF FAIL only on the slack row left in the pending list, 24 checks passed; obr_engine-27 (before the hold pass): routing, LVS, DRC, port buffers, equivalence, crossings, gate simulation and mutants pass; setup +10.7 ps SS (met at TT and FF); open: IR (VDD 2.59%, VSS 4.95%), 476 slew misses at SS, clock slew 171.4 ps at TT at 36 pins, levels, record; after the hold pass (`b0e18e0`, six cells slower) every setup and hold item passes, hold +0.1 ps (obr_engine-27c, `--only slack`); power 161.7 mW; scan shift 53 of 53 chains | obr_engine-27, obr_engine-27c | `b0e18e0` |
+| `obr_engine` on level_bank-26's views and GDS, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, routing, LVS, DRC, port buffers, equivalence, crossings, gate simulation, mutants and every setup and hold item (+10.7 ps SS, +0.1 ps) among them; open: IR (VDD 2.59%, VSS 4.95%), 476 slew misses at SS, clock slew 171.4 ps at TT at 36 pins, levels (level_bank-26 fails on clock slew), record; power 161.7 mW, clock latency 436.1 ps, skew 118.2 ps, port skew 50.9 ps | obr_engine-28 | `b0e18e0` ECO and final stage |
 | Clock report on obr_engine-27 (flat, level_bank-24, sort_lane-16) | 150 ps at SS, partitions balanced to the top | mean arrival at SS: top registers 436.1 ps, lanes 407.2 to 462.1 ps, bank 421.6 ps; skew over all 24,729 sinks 132.7 ps at SS, 115.8 ps at FF; top registers against the partitions' mean +6.5 ps; alone at SS the lane's insertion is 160.3 ps mean (over by 10.3 ps) and the bank's 316.0 ps (over by 166.0 ps) | obr_engine-27 | `make clock-report` |
 | Top IR drop fed along each strap under a pad (probe) | 2.5% a rail | VDD 2.31%, VSS 4.42%, both at the east channel's column 3 trunk (against 2.59% and 4.95% fed at one point a strap) | obr_engine-27 IR probe | `signoff run --only ir` on a copy |
 | `level_bank` with the lane queues' `head_valid` clocked one stage early, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed, routing (0 violations after 31 passes, 1 h 29 min on 6 threads), DRC, LVS, IR drop and hold (+5.3 ps) among them; failed clocks (170.4 ps of clock slew at TT at the 4 moved registers); open: setup -80.6 ps at SS on 86 endpoints (-150.5 ps on 194 in level_bank-24; global route stage -113.9 ps against -82.3 ps), 1,535 slew misses and one capacitance miss at SS, record; same LEF as level_bank-24 | level_bank-26 | `ef8223a` |
