@@ -77,6 +77,32 @@ proc report_violations {report} {
   return $violations
 }
 
+# Cells on the data part of the given paths, clock paths left out
+proc path_cells {path_ends} {
+  set cells {}
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin is_register_clock]} {
+        break
+      }
+      foreach inst [get_cells -quiet -of_objects $pin] {
+        dict set cells [get_full_name $inst] $inst
+      }
+    }
+  }
+  return $cells
+}
+
+proc drives_clock {inst} {
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Cells on the data part of each path with less than the margin of setup
 # slack move one threshold flavour faster a pass (RVT to LVT to SLVT), until
 # no path is short of the margin or no cell is left to swap. The resizer's
@@ -87,33 +113,15 @@ proc report_violations {report} {
 proc swap_thresholds {block margin max_passes} {
   set faster {R L L SL}
   for {set pass 1} {$pass <= $max_passes} {incr pass} {
-    set candidates {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
-                        -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
-      foreach pin [[$path_end path] pins] {
-        if {[get_property $pin is_register_clock]} {
-          break
-        }
-        foreach inst [get_cells -quiet -of_objects $pin] {
-          dict set candidates [get_full_name $inst] $inst
-        }
-      }
-    }
+    set candidates [path_cells [find_timing_paths -path_delay max -group_path_count 100000 \
+                                  -endpoint_path_count 1 -slack_max $margin -sort_by_slack]]
     set count 0
     dict for {name inst} $candidates {
       if {![regexp {^(.*)_(R|L)$} [get_property $inst ref_name] -> base flavour]} {
         continue
       }
-      set db_inst [sta::sta_to_db_inst $inst]
-      set drives_clock 0
-      foreach iterm [$db_inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-          set drives_clock 1
-        }
-      }
       set lib_cell [get_lib_cells -quiet */${base}_[dict get $faster $flavour]]
-      if {$drives_clock || ![llength $lib_cell]} {
+      if {[drives_clock $inst] || ![llength $lib_cell]} {
         continue
       }
       replace_cell $inst [lindex $lib_cell 0]
@@ -137,31 +145,14 @@ proc swap_thresholds {block margin max_passes} {
 proc slow_hold_paths {block hold_target setup_keep max_passes} {
   set slower {SL L L R}
   for {set pass 1} {$pass <= $max_passes} {incr pass} {
-    set candidates {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
-                        -endpoint_path_count 1 -slack_max $hold_target] {
-      foreach pin [[$path_end path] pins] {
-        if {[get_property $pin is_register_clock]} {
-          break
-        }
-        foreach inst [get_cells -quiet -of_objects $pin] {
-          dict set candidates [get_full_name $inst] $inst
-        }
-      }
-    }
+    set candidates [path_cells [find_timing_paths -path_delay min -group_path_count 1000 \
+                                  -endpoint_path_count 1 -slack_max $hold_target]]
     set count 0
     dict for {name inst} $candidates {
       if {![regexp {^(.*)_(SL|L)$} [get_property $inst ref_name] -> base flavour]} {
         continue
       }
-      set db_inst [sta::sta_to_db_inst $inst]
-      set keeps_setup 1
-      foreach iterm [$db_inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-          set keeps_setup 0
-        }
-      }
+      set keeps_setup [expr {![drives_clock $inst]}]
       foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
         set slack [get_property $pin slack_max]
         if {$slack ne "INF" && $slack < $setup_keep + 50} {
