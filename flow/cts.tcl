@@ -50,6 +50,26 @@ source flow/partition_clocks.tcl
 set partitions [detach_partition_clocks]
 
 # ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+# Spare flops stand alone on the spare grid, 20 to 30 um apart, and the tree
+# builder clustered them with registers far away: at the top one leaf drove
+# ten spares and three registers from x = 10 to 250 um, 171 ps of clock slew
+# at TT (obr_engine-27). They are taken off the clock here, and each joins
+# the nearest register leaf once the tree is built.
+set spare_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    lappend spare_clock_pins $clock_pin
+    $clock_pin disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # Placement repair may have buffered the clock net as a long wire. Those
@@ -218,10 +238,15 @@ foreach {memory pin original} $memory_clocks {
 # ----------------------------------------------------------------------------
 # A level may name registers whose launch paths are its worst while their
 # own inputs have time to spare (early_clock_registers). Each takes its clock
-# one stage up the register tree, ahead of its leaf buffer, and hold repair
-# below mends the short paths that it launches.
+# one stage up the register tree, ahead of its leaf buffer, through a
+# repeater of its own beside it, and hold repair below mends the short paths
+# that it launches. Hung on the upper net itself, the bank's four head_valid
+# registers took that net's long wire and 170.4 ps of clock slew at TT
+# (level_bank-26).
 set early_report {}
+set early_buffers 0
 if {[info exists early_clock_registers]} {
+  set repeater_master [[ord::get_db] findMaster $clock_repeater]
   foreach pattern $early_clock_registers {
     set moved 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -235,9 +260,19 @@ if {[info exists early_clock_registers]} {
       if {$above eq "NULL" || [string match ICG* $leaf_driver]} {
         error "[$inst getName] has no ungated clock stage above [$leaf getName]"
       }
+      set block [ord::get_db_block]
+      set buffer [odb::dbInst_create $block $repeater_master early_clock_$early_buffers]
+      set net [odb::dbNet_create $block early_clock_net_$early_buffers]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $above
+      [$buffer findITerm Y] connect $net
       $clock_pin disconnect
-      $clock_pin connect $above
-      lappend early_report "[$inst getName] from [$leaf getName] to [$above getName]"
+      $clock_pin connect $net
+      set box [$inst getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      incr early_buffers
+      lappend early_report "[$inst getName] from [$leaf getName] to [$above getName] through [$buffer getName]"
       incr moved
     }
     if {!$moved} {
@@ -245,6 +280,93 @@ if {[info exists early_clock_registers]} {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Register leaves
+# ----------------------------------------------------------------------------
+# The nets of the tree's leaf buffers that clock registers, with the point of
+# each buffer's output.
+proc register_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      set clocks_register 0
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+          set clocks_register 1
+          break
+        }
+      }
+      if {$clocks_register} {
+        lassign [$output getAvgXY] found x y
+        lappend leaves [list $net $x $y]
+      }
+    }
+  }
+  return $leaves
+}
+
+proc nearest_leaf {leaves x y} {
+  set best {}
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  list [lindex $best 0] $best_distance
+}
+
+# Each spare flop joins the nearest register leaf.
+set leaves [register_leaves]
+if {[llength $spare_clock_pins] && ![llength $leaves]} {
+  error "no register leaf for the spare flops"
+}
+foreach clock_pin $spare_clock_pins {
+  lassign [$clock_pin getAvgXY] found x y
+  $clock_pin connect [lindex [nearest_leaf $leaves $x $y] 0]
+}
+
+# A register that the clustering put more than two cluster diameters from
+# its leaf buffer moves to the nearest register leaf, where that is less
+# than half as far (three registers at x = 248 um hung on a leaf at x = 109
+# um in obr_engine-27).
+set far_limit [expr {2 * $clock_cluster_diameter * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set far_report {}
+foreach leaf $leaves {
+  lassign $leaf net leaf_x leaf_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance <= $far_limit} {
+      continue
+    }
+    lassign [nearest_leaf $leaves $x $y] nearest nearest_distance
+    if {$nearest ne $net && $nearest_distance < $distance / 2} {
+      $iterm disconnect
+      $iterm connect $nearest
+      lappend far_report [format "%s from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$net getName] \
+        [microns $distance] [$nearest getName] [microns $nearest_distance]]
+    }
+  }
+}
+puts "spare flops on register leaves: [llength $spare_clock_pins]; far registers moved: [llength $far_report]"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -359,4 +481,5 @@ report_checks -path_delay min -group_path_count 5 -scenes fast -digits 1 >> $rep
 report_clock_skew -digits 1 >> $report
 write_flow_summary $out_dir/cts_report.txt [list memory_clocks [join $memory_report "\n  "] \
   early_clocks [join $early_report "\n  "] \
+  spare_clocks [llength $spare_clock_pins] far_registers [join $far_report "\n  "] \
   clock_trunks [join $trunk_report "\n  "] partition_clocks [join $partition_report "\n  "]]
