@@ -5,13 +5,19 @@
 
 # Each rail has C4 bumps on a 50 um grid, VSS offset by 25 um in both
 # directions, and each bump lands on a 16 x 16 um pad footprint. The top is
-# fed at every M9 strap of the bump's rail under the footprint, at the
-# bump's height. Usage: BUMP_DB=... BUMP_OUT=... openroad -exit this file.
+# fed at every M9 strap of the bump's rail under the footprint, along the
+# footprint's height. Usage: BUMP_DB=... BUMP_OUT=... openroad -exit this file.
 
 set pitch      50.0
 set footprint  16.0
 set offsets    {VDD 25.0 VSS 50.0}
 set layer      M9
+
+# A pad joins each strap under it along the footprint's height, so a strap
+# is fed at five points 3.5 um apart over the pad's 16 um. A single point at
+# the bump's height put a whole bump's current into one spot of a 1.6 um
+# M9 strap.
+set pad_offsets {-7.0 -3.5 0.0 3.5 7.0}
 
 read_db $::env(BUMP_DB)
 set block [ord::get_db_block]
@@ -51,7 +57,9 @@ dict for {net offset} $offsets {
         lassign $strap x0 x1 y0 y1
         set centre [expr {($x0 + $x1) / 2}]
         if {abs($centre - $x) <= $footprint / 2 && $y >= $y0 && $y <= $y1} {
-          lappend points [format {["%s", %.3f, %.3f]} $layer $centre $y]
+          foreach dy $pad_offsets {
+            lappend points [format {["%s", %.3f, %.3f]} $layer $centre [expr {$y + $dy}]]
+          }
           set fed 1
         }
       }

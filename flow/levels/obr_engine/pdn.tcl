@@ -16,17 +16,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pitch (PDN-0179), so M5 reaches M8 through a via stack.
 #
 # M9 pairs run every 5 um over the whole die and M8 pairs every 10 um.
-# pdngen stops the top grid's M8 at every partition, where the via stacks
-# from M9 to the partitions' M6 pins pass.
+# pdngen stops the top grid's M8 at every partition's grid halo, where the
+# via stacks from M9 to the partitions' M6 pins pass.
 define_pdn_grid -name top_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 offset puts each channel's pair inside the span that the top's M8
-# keeps between the partitions' halos (111.756 to 115.656 um west, 238.998
-# to 242.862 um east). At 0.300 the east channel's VSS stripe began 0.078 um
-# before that span, got no stack to M8 between the strips (2 stacks against
-# 22 for its VDD neighbour) and fed the column 3 trunk buffer through the
-# rails, VSS 6.25% (obr_engine-15). 0.636 is seven M5 tracks further.
+# M5 pairs every 5.4 um: each channel, 9.9 um wide, holds at least one
+# whole pair inside the partitions' grid halos.
 add_pdn_stripe -grid top_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.636
 add_pdn_stripe -grid top_grid -layer M8 -width 1.6   -spacing 0.4   -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid top_grid -layer M9 -width 1.6   -spacing 0.4   -pitch 5.0  -offset 2.0
@@ -46,9 +42,18 @@ add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ----------------------------------------------------------------------------
 # A partition's M6 straps are its supply pins. Each M9 strap that crosses
 # them drops onto them through a via stack.
+#
+# The top grid stops at each partition's grid halo. At the placement halo
+# of 2 um, the east channel kept 5.9 um between the halos, its M8 straps
+# were dropped between y = 30 and 190 um, and its western VSS M5 stripe
+# (x = 239.256 um) began 0.038 um inside the bank's halo and was cut there,
+# so the column 3 clock spine drew VSS along one 0.12 um stripe from the
+# strips: VSS 4.95% (obr_engine-27). At 0.5 um the grid puts an M8 pair
+# across both channels every 10 um and keeps both stripes of each M5 pair.
+set grid_halo 0.5
 foreach master $partition_masters {
   define_pdn_grid -name ${master}_grid -voltage_domains CORE -macro -cells $master \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
   add_pdn_connect -grid ${master}_grid -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 4
 }
 
