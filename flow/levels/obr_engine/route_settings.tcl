@@ -13,3 +13,12 @@
 # cells after repair.
 set route_adjustment_overrides {M3 0.05 M4 0.05 M5 0.0 M6 0.05 M7 0.0}
 set global_route_iterations    50
+
+# Repair before routing aims 40% under the slew limit and 25% under the
+# capacitance limit. The extraction reads about 1.7 times the estimated
+# wire capacitance on the top's long nets: the single inverters from the
+# south pockets to the lanes' record inputs (118 um) went from 354 ps of
+# slew on the estimate to 577 ps on the routed top, and the routed top had
+# 547 slew misses at SS against 105 found before routing (obr_engine-27).
+set repair_slew_margin 40
+set repair_cap_margin  25
