@@ -50,26 +50,6 @@ source flow/partition_clocks.tcl
 set partitions [detach_partition_clocks]
 
 # ----------------------------------------------------------------------------
-# Spare flops
-# ----------------------------------------------------------------------------
-# Spare flops stand alone on the spare grid, 20 to 30 um apart, and the tree
-# builder clustered them with registers far away: at the top one leaf drove
-# ten spares and three registers from x = 10 to 250 um, 171 ps of clock slew
-# at TT (obr_engine-27). They are taken off the clock here, and each joins
-# the nearest register leaf once the tree is built.
-set spare_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-    lappend spare_clock_pins $clock_pin
-    $clock_pin disconnect
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # Placement repair may have buffered the clock net as a long wire. Those
@@ -328,21 +308,13 @@ proc nearest_leaf {leaves x y} {
   list [lindex $best 0] $best_distance
 }
 
-# Each spare flop joins the nearest register leaf.
+# A register that the clustering put more than a cluster diameter from its
+# leaf buffer moves to the nearest register leaf, where that is less than
+# half as far. At the top, one leaf at x = 109 um drove ten spare flops and
+# three registers from x = 10 to 250 um, 171 ps of clock slew at TT
+# (obr_engine-27), while other leaves of the north strip stood beside them.
 set leaves [register_leaves]
-if {[llength $spare_clock_pins] && ![llength $leaves]} {
-  error "no register leaf for the spare flops"
-}
-foreach clock_pin $spare_clock_pins {
-  lassign [$clock_pin getAvgXY] found x y
-  $clock_pin connect [lindex [nearest_leaf $leaves $x $y] 0]
-}
-
-# A register that the clustering put more than two cluster diameters from
-# its leaf buffer moves to the nearest register leaf, where that is less
-# than half as far (three registers at x = 248 um hung on a leaf at x = 109
-# um in obr_engine-27).
-set far_limit [expr {2 * $clock_cluster_diameter * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set far_limit [expr {$clock_cluster_diameter * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set far_report {}
 foreach leaf $leaves {
   lassign $leaf net leaf_x leaf_y
@@ -366,7 +338,7 @@ foreach leaf $leaves {
     }
   }
 }
-puts "spare flops on register leaves: [llength $spare_clock_pins]; far registers moved: [llength $far_report]"
+puts "far registers moved: [llength $far_report]"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -481,5 +453,5 @@ report_checks -path_delay min -group_path_count 5 -scenes fast -digits 1 >> $rep
 report_clock_skew -digits 1 >> $report
 write_flow_summary $out_dir/cts_report.txt [list memory_clocks [join $memory_report "\n  "] \
   early_clocks [join $early_report "\n  "] \
-  spare_clocks [llength $spare_clock_pins] far_registers [join $far_report "\n  "] \
+  far_registers [join $far_report "\n  "] \
   clock_trunks [join $trunk_report "\n  "] partition_clocks [join $partition_report "\n  "]]
