@@ -85,6 +85,11 @@ proc path_cells {path_ends} {
       if {[get_property $pin is_register_clock]} {
         break
       }
+      # A port has no cell, and get_cells takes it for a net that is not
+      # there ("Empty command name" on the bank's input paths).
+      if {[get_property $pin is_port]} {
+        continue
+      }
       foreach inst [get_cells -quiet -of_objects $pin] {
         dict set cells [get_full_name $inst] $inst
       }
