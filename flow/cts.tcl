@@ -338,7 +338,68 @@ foreach leaf $leaves {
     }
   }
 }
-puts "far registers moved: [llength $far_report]"
+
+# Registers still farther than that, with no leaf near them (spare flops
+# alone in the pockets, 10 of them on one leaf over 117 um in the north
+# strip of obr_engine-30's first tree), take a repeater of their own for
+# each cluster diameter of them. It stands at their centre on the net
+# above their leaf, so that they keep the leaf's stage of the tree.
+set far_buffers 0
+set repeater_master [[ord::get_db] findMaster $clock_repeater]
+foreach leaf $leaves {
+  lassign $leaf net leaf_x leaf_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $far_limit} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  set above [clock_net_above $net]
+  if {$above eq "NULL"} {
+    set above $net
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {abs($first_x - $x) + abs($first_y - $y) <= $far_limit} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $repeater_master far_clock_$far_buffers]
+    set group_net [odb::dbNet_create $block far_clock_net_$far_buffers]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $above
+    [$buffer findITerm Y] connect $group_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend far_report "[llength $group] far from [$net getName] on [$buffer getName], driven from [$above getName]"
+    incr far_buffers
+  }
+}
+puts "far registers moved: [llength $far_report]; far clock repeaters: $far_buffers"
 
 # ----------------------------------------------------------------------------
 # Scan chains
