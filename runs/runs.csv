@@ -75,3 +75,4 @@ level_bank-26,level_bank,ef8223a early launch of the lane queues' head_valid on 
 obr_engine-28,obr_engine,obr_engine-27's routed database with b0e18e0's ECO and final stage on level_bank-26's views and GDS,sign-off OPEN: 25 passed; open ir clocks electrical levels record; setup +10.7 ps and hold +0.1 ps,10.7,0.0,0.1,0,0,4463.5,14.9,26559
 sort_lane-17,sort_lane,c1a2b5e spare flops on the nearest register leaves from the tree stage of sort_lane-16,final and GDS with ECO; SIGNOFF FAIL (clocks 93.5 ps at 22 pins; record) with 26 passed; withdrawn,28.1,0.0,15.0,0,0,2876.7,,20584
 obr_engine-29,obr_engine,d16e01c grid halo 0.5 um and slew headroom with c1a2b5e's tree stage,global route 0 overflows; setup +10.2 ps hold +15.0 ps; stopped in detailed route (33 spare flops on one leaf),10.2,0.0,15.0,0,,4552.2,,27494
+sort_lane-18,sort_lane,bcefc82 tree stage on sort_lane-16's placement,final and GDS with ECO; SIGNOFF PASS with 28 passed (figures of sort_lane-16),51.5,0.0,15.0,0,0,2870.3,60.7,20499
