@@ -21,9 +21,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 pairs every 5.4 um: each channel, 9.9 um wide, holds at least one
-# whole pair inside the partitions' grid halos.
-add_pdn_stripe -grid top_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.636
+# M5 pairs every 5.4 um. At an offset of 0.780 um both pairs of the east
+# channel and the west channel's pair lie whole between the grid halos; at
+# 0.636 um the east channel's western VSS stripe began 0.038 um inside the
+# bank's halo and was cut there.
+add_pdn_stripe -grid top_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.780
 add_pdn_stripe -grid top_grid -layer M8 -width 1.6   -spacing 0.4   -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid top_grid -layer M9 -width 1.6   -spacing 0.4   -pitch 5.0  -offset 2.0
 add_pdn_connect -grid top_grid -layers {M1 M2}
@@ -43,17 +45,21 @@ add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 # A partition's M6 straps are its supply pins. Each M9 strap that crosses
 # them drops onto them through a via stack.
 #
-# The top grid stops at each partition's grid halo. At the placement halo
-# of 2 um, the east channel kept 5.9 um between the halos, its M8 straps
-# were dropped between y = 30 and 190 um, and its western VSS M5 stripe
-# (x = 239.256 um) began 0.038 um inside the bank's halo and was cut there,
-# so the column 3 clock spine drew VSS along one 0.12 um stripe from the
-# strips: VSS 4.95% (obr_engine-27). At 0.5 um the grid puts an M8 pair
-# across both channels every 10 um and keeps both stripes of each M5 pair.
+# The top grid stops at each partition's grid halo. With a 2 um halo on
+# both sides, the east channel kept 5.9 um between the halos and lost its
+# M8 straps between y = 30 and 190 um, so the column 3 clock spine drew
+# VSS along the M5 stripes from the strips: VSS 4.95% (obr_engine-27). The
+# lanes' grid halo is 0.5 um, which puts an M8 pair across both channels
+# every 10 um (VSS 3.03% over the bank, the channel's peak gone in
+# obr_engine-30). The bank keeps 2 um: its own M8 straps end at its grid
+# halo, and at 0.5 um they ended at the bank's edge, short of the M8 to M9
+# vias over the M9 strap that crosses it (42 V8.AUX.1 markers in
+# obr_engine-30).
 set grid_halo 0.5
 foreach master $partition_masters {
+  set halo [expr {$master eq "level_bank" ? $macro_halo : $grid_halo}]
   define_pdn_grid -name ${master}_grid -voltage_domains CORE -macro -cells $master \
-    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+    -halo [list $halo $halo $halo $halo]
   add_pdn_connect -grid ${master}_grid -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 4
 }
 
