@@ -14,28 +14,37 @@ the 10% derate (55 ps each), and the top's ingress decoder claims a header
 before a lane takes it, so that a steady updater stream cannot stop a
 rebuild, with at most eight books busy and a 35-place hold buffer
 (Interfaces, Sections 6 and 7). The lane, rebuilt on those constraints,
-signs off (`SIGNOFF PASS`, sort_lane-16, judged again on the current
-sources as sort_lane-16b). The top on the RTL with the claim is routed
-clean on the routed partitions' views (obr_engine-27, judged on
-level_bank-26 as obr_engine-28): `SIGNOFF OPEN` with 25 checks passed,
-routing, LVS, DRC, port buffers and every setup and hold item among them
-(+10.7 ps setup at SS, +0.1 ps hold). It leaves open IR drop (VDD 2.59%
-over the bank, VSS 4.95% at the east channel's column 3 clock spine), 476
-slew misses, one clock leaf at 171.4 ps of slew, the bank's own run and
-its record. The bank routes clean and its sign-off run
-passes 24 checks, routing, DRC, LVS, IR drop and hold among them
-(level_bank-26). With its lane queues' `head_valid` registers clocked one
-stage early, its setup miss fell from -150.5 ps on 194 crossbar endpoints
-(level_bank-24) to -80.6 ps on 86, but those four registers' clock pins
-now see 170.4 ps of slew at TT, and 1,535 slew misses stand at SS. Each
-miss stands in `signoff/pending`.
+signs off (`SIGNOFF PASS`, sort_lane-16), and again on the current tree
+and ECO stages with the same figures (sort_lane-18).
+
+The best top verdict is obr_engine-28's: `SIGNOFF OPEN` with 25 checks
+passed, routing, LVS, DRC and every setup and hold item among them, open on
+IR drop (VDD 2.59%, VSS 4.95% in the east channel), 476 slew misses, clock
+slew at one long leaf, the bank's own run and the record. The latest top,
+obr_engine-30, has M8 across the channels, slew headroom in the repair
+before routing and repeaters for far registers: clock slew passes, VDD
+drop passes (1.70%), slew misses fell to 2, and setup and hold pass (+0.8
+and +2.8 ps). It fails on one M6 short at the bank's east edge and on 42
+via enclosure markers where its grid halo cut the bank's M8 straps
+(`SIGNOFF FAIL`, 23 passed); VSS drop over the bank (3.03%) and port skew
+(52.6 ps at 3 registers) stay open. The grid of `92ecc14` gives the bank
+its halo back and is not yet routed.
+
+The bank routes clean and passes routing, DRC, LVS and IR drop, but not
+setup: level_bank-26 misses by 80.6 ps on 86 crossbar endpoints and fails
+clock slew at its four early registers, which now take a repeater each; in
+level_bank-27 the global route stage read -31.8 ps, the routed bank -92.5
+ps after the ECO. The routed bank's extraction reads 1.35 times the wire
+capacitance that the flow's estimates give (the top's 1.20), so repair
+before routing sees too little load; that is the next change. Each miss
+stands in `signoff/pending`.
 
 Revision A1, the metal-only respin with updater aging at the bank arbiters
 and a sticky stall flag, has not been implemented yet: the Makefile builds
 revision A0 only, and no A1 patch, ECO script, sign-off configuration or
 layer comparison exists.
 
-<img src="runs/obr_engine-27.png" width="480" alt="obr_engine routed: the bank in the centre, two lanes on each side, the strips and channels between">
+<img src="runs/obr_engine-30.png" width="480" alt="obr_engine routed (obr_engine-30): the bank in the centre, two lanes on each side, the strips and channels between">
 <img src="runs/sort_lane-16.png" width="240" alt="sort_lane routed: register file on the west edge, logic and straps over the core">
 
 ## Targets and measured results
@@ -66,12 +75,12 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `obr_engine` global route | no overflow | 0 overflows; after repair setup +10.6 ps, hold +14.8 ps, 23,182 cells, 0 overflows (obr_engine-11: -40.7 ps) | obr_engine-12 run b | `7f0ecf5` |
 | `obr_engine` on level_bank-15's early views | 0 violations; 0 ps | placement +38.9 ps; global route +10.0 / +13.1 ps, 0 overflows; detailed route 712 violations after pass 14, nearly all at x 240 to 280 um in the south strip (86 to 91% fill); capped at 12 passes, extracted func setup -101.0 ps, hold -44.0 ps with 794 left; a 70% fill cap on the moved cells read -71.9 ps at placement and was withdrawn | obr_engine-13 | `2552fa1` |
 | `obr_engine` detailed route and final database | 0 violations; 0 ps | with the decoder's logic moved south: 7 router violations from the 32nd pass to the 43rd, stopped, no routed database (obr_engine-12 run b, `7f0ecf5`); before the move: 0 router violations, extracted func setup -161.3 ps, hold +5.3 ps, and the ECO left 3,065 router violations (obr_engine-11 run c, `a83ed50`) | obr_engine-12, obr_engine-11 | |
-| SLVT share | at most 28% of cells | lane 7.5% (sort_lane-16); bank 13.9% after the threshold-only ECO (level_bank-23); top 3.6% after it (obr_engine-27, RTL with the claim) | `make layout-figures` on each routed database | `7805550` for the ECO stage, `b0e18e0` |
-| Spares | at least 2% of area, every point within 30 um | lane 3.15% / 20.1 um (sort_lane-16; 30.1 um on the coarser grid of sort_lane-15); bank 2.65% / 22.3 um (level_bank-23); top 3.20% / 15.3 um (obr_engine-27), all routed | `make layout-figures` on each routed database | `9cc1fe5` lane grid |
-| Utilization | 56% at the start | lane 60.7% routed (sort_lane-16); bank 55.9% planned, 60.7% placed, 68.5% routed (level_bank-23); top 14.9% of the die routed, its strips' starting figure held by `check_floorplan` (obr_engine-27) | `make layout-figures` | |
+| SLVT share | at most 28% of cells | lane 7.5% (sort_lane-16); bank 13.9% after the threshold-only ECO (level_bank-23); top 3.1% after it (obr_engine-30; 3.6% in obr_engine-27) | `make layout-figures` on each routed database | `7805550` for the ECO stage, `b0e18e0` |
+| Spares | at least 2% of area, every point within 30 um | lane 3.15% / 20.1 um (sort_lane-16; 30.1 um on the coarser grid of sort_lane-15); bank 2.65% / 22.3 um (level_bank-23); top 3.13% / 15.4 um (obr_engine-30), all routed | `make layout-figures` on each routed database | `9cc1fe5` lane grid |
+| Utilization | 56% at the start | lane 60.7% routed (sort_lane-16); bank 55.9% planned, 60.7% placed, 68.5% routed (level_bank-23); top 15.2% of the die routed, its strips' starting figure held by `check_floorplan` (obr_engine-30) | `make layout-figures` | |
 | Scan chains | at most 600 flops and one clock a chain | lane 8 x 407-417, bank 10 x 554-570 (stitch reports of sort_lane-10 and level_bank-07); top on the RTL with the claim 10 x 449-584 on `core_clk` (bits 0, 1 and 10 on the south edge, 2 to 8 on the north) and 1 x 55 on `reg_clk` | stitch reports of sort_lane-10, level_bank-07, obr_engine-22 | `b0a5fa7` (eleventh top chain) |
-| Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (sort_lane-16); bank 10 of 10 on its final netlist (level_bank-23); top 53 of 53 through every level's final netlist (obr_engine-27 with level_bank-24 and sort_lane-16, RTL with the claim) | `make scan-shift` | |
-| Total placed cells | about 125,000 | 4 x 20,499 + 34,866 + 26,559 = 143,421 | sort_lane-16, level_bank-24, obr_engine-27 | |
+| Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (sort_lane-18); bank 10 of 10 on its final netlist (level_bank-23); top 53 of 53 through every level's final netlist (obr_engine-30 with level_bank-27 and sort_lane-18, RTL with the claim) | `make scan-shift` | |
+| Total placed cells | about 125,000 | 4 x 20,499 + 35,389 + 27,619 = 145,004 | sort_lane-18, level_bank-26, obr_engine-30 | |
 | `level_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; failed: lvs (170 shorts), routing (3,049 markers), drc (136 markers on 51 of 252 windows), electrical (1,386 slew misses, 3 ports without a buffer), slack, ir, mutants (control 65%, since mended by the bench) | level_bank-16 | flow of `c07386f`, route stage `513effa` |
 | `level_bank` setup and hold, sign-off | 0 ps or more | func setup -137.7 ps at SS (882 endpoints), hold -47.2 ps at FF (`cons_req_addr[7]`); shift setup +7,128 ps, hold -47.2 ps; the ECO stage's repair reached -55.5 / -8.0 ps but its incremental global route did not end (level_bank-17) | level_bank-16 | |
 | `level_bank` static IR drop | at most 0.5% a rail | 1.03% VDD, 0.80% VSS, at the clock tree's buffers in the centre spine | level_bank-16 | |
@@ -111,6 +120,12 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | Clock report on obr_engine-27 (flat, level_bank-24, sort_lane-16) | 150 ps at SS, partitions balanced to the top | mean arrival at SS: top registers 436.1 ps, lanes 407.2 to 462.1 ps, bank 421.6 ps; skew over all 24,729 sinks 132.7 ps at SS, 115.8 ps at FF; top registers against the partitions' mean +6.5 ps; alone at SS the lane's insertion is 160.3 ps mean (over by 10.3 ps) and the bank's 316.0 ps (over by 166.0 ps) | obr_engine-27 | `make clock-report` |
 | Top IR drop fed along each strap under a pad (probe) | 2.5% a rail | VDD 2.31%, VSS 4.42%, both at the east channel's column 3 trunk (against 2.59% and 4.95% fed at one point a strap) | obr_engine-27 IR probe | `signoff run --only ir` on a copy |
 | `level_bank` with the lane queues' `head_valid` clocked one stage early, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed, routing (0 violations after 31 passes, 1 h 29 min on 6 threads), DRC, LVS, IR drop and hold (+5.3 ps) among them; failed clocks (170.4 ps of clock slew at TT at the 4 moved registers); open: setup -80.6 ps at SS on 86 endpoints (-150.5 ps on 194 in level_bank-24; global route stage -113.9 ps against -82.3 ps), 1,535 slew misses and one capacitance miss at SS, record; same LEF as level_bank-24 | level_bank-26 | `ef8223a` |
+| `sort_lane` on the current tree and ECO stages | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; setup +51.5 ps, hold +15.0 ps, 20,499 cells, IR 0.403%, clock slew 36.3 ps: sort_lane-16's figures; scan shift 8 of 8 chains; SLVT 7.5%, spares 3.15% / 20.1 um | sort_lane-18 | `bcefc82` tree stage |
+| Spare flops hung on the nearest register leaf (withdrawn) | clock slew at most 60 ps at TT | lane 93.5 ps at 22 pins, 14 spare flops on one leaf (sort_lane-17); at the top's tree stage 33 spare flops and 21 registers on one leaf 278 um across (obr_engine-29, stopped in routing) | sort_lane-17, obr_engine-29 | `c1a2b5e` |
+| `level_bank` with repeaters at the early registers, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passed, routing, DRC, LVS, IR drop (0.344%) and hold among them; tree stage -36.3 ps and global route stage -31.8 ps (level_bank-26: -72.0 and -113.9 ps), routed -125.5 ps and -92.5 ps after the ECO on 38 endpoints; clock slew 214.2 ps at 6 pins of leaves that took spare flops, port skew 53.4 ps at one reset register; 1,156 slew misses; not the bank of record | level_bank-27 | `c1a2b5e` tree stage, `dec8c30` ECO |
+| Wire capacitance, extraction against the flow's placement estimate | (calibration) | bank 1.35 times over 843 sampled nets (1.46 on nets over 20 fF); top 1.20 over 618 | level_bank-27, obr_engine-27 | |
+| `obr_engine` with M8 across the channels, slew headroom and far-register repeaters, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed, every setup and hold item (+0.8 ps SS, +2.8 ps), LVS, clock slew (51.2 ps worst at TT) and VDD drop (1.70%) among them; failed: routing (one M6 short at the bank's east edge), DRC (42 V8.AUX.1 markers where the grid halo cut the bank's M8, mended in `92ecc14`, not yet routed); open: VSS drop 3.03% over the bank's centre, port skew 52.6 ps at 3 port registers, 2 slew misses (547 before the ECO in obr_engine-27), levels, record; global route 0 overflows, +10.0 / +15.0 ps; detailed route 58 min on 7 threads; power 161.7 mW, latency 436.8 ps, skew 127.9 ps; scan shift 53 of 53; SLVT 3.1%, spares 3.13% / 15.4 um, utilization 15.2% | obr_engine-30 | `60a0eb1` tree stage on `d16e01c` |
+| Flat timing on obr_engine-30 with level_bank-27's and sort_lane-18's netlists | 0 ps or more | func slow setup -92.5 ps (26 endpoints inside the bank, the bank's own figure), hold +18.5 ps; func fast hold -13.9 ps at 8 busy-tracker done registers fed by `u_bank/done_slot`; shift slow +511.1 / +3.2 ps, shift fast +688.6 / -13.9 ps (`make flat-timing`) | obr_engine-30 | |
 | Revision A1 setup and hold, both modes | 0 ps or more | open: A1 not implemented | none | |
 | Revision A1 layers | only metal and via layers changed (empty layer XOR against A0) | open: A1 not implemented | none | |
 | Revision A1 changes | every change built from spares | open: A1 not implemented | none | |
@@ -156,25 +171,22 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
 
 ## Open items
 
-- `obr_engine` (obr_engine-27, RTL with the claim): routed clean and
-  passing every timing item, it leaves IR drop, slew, clock slew, levels
-  and record open. IR: VDD 2.59% at the bank's centre and VSS 4.95% at
-  the column 3 spine buffer in the east channel. No M8 crosses that
-  channel between y = 30 and 190 um, and its western VSS M5 stripe stops
-  at the bank's halo, so the trunk's buffers draw VSS along one 0.12 um
-  M5 stripe from the strips. Fed along the 16 um of each
-  strap under a pad rather than at one point (probe), VDD reads 2.31% and
-  VSS 4.42%, both at that trunk, so the channel's grid is the next fix.
-  The grid also differs from the strap plan of Specification, Section
-  7.3: over the bank, M8 runs one strap of alternate rails in each gap
-  between the bank's M6 pairs (pairs every 10.8 um), not pairs every
-  5 um.
-  Slew: 476 long nets at SS, which the threshold-only patch cannot
-  buffer. Clock slew: one leaf of the north trunk's register tree drives
-  14 sinks from x = 10 to 250 um (171.4 ps at TT). The final stage's own
-  report reads shift hold -8.0 ps at `scan_in[2]`, which sign-off's
-  timing does not (+0.1 ps worst hold); flat timing reads the top's hold
-  a few picoseconds worse than the top alone.
+- `obr_engine` (obr_engine-30): setup, hold, LVS, clock slew and VDD drop
+  pass. Routing fails on one M6 stub of `rec_data[308]` 0.185 um inside
+  the bank's blockage at the east channel's edge, which the route stage's
+  passes left and which routing that net again on its own moved but did
+  not clear. DRC fails on 42 V8.AUX.1 markers at the bank's east edge,
+  where the lanes' 0.5 um grid halo, applied to the bank as well, ended
+  the bank's M8 straps short of their vias; the grid of `92ecc14` keeps
+  the bank's 2 um halo and is not yet routed (its pdngen probe on
+  obr_engine-30's tree database shows M8 across both channels and whole
+  M5 pairs). VSS drop 3.03% over the bank's centre: each rail has an M8
+  strap every 21.6 um there, where Specification, Section 7.3 plans pairs
+  every 5 um, and the nearest VSS bumps are 22 to 29 um away. Port skew
+  52.6 ps at 3 of 974 port registers. Two slew misses: a lane output
+  routed with 44.5 fF over a 21 um span, and a scan output at 0.324 ns.
+  The final stage's shift hold figure and flat hold at the busy tracker's
+  done registers (-13.9 ps) stand as below.
 - Bench weaknesses: the case of `upd_race` that catches a lost in-flight
   record of slot 15 (a write held about 30 edges on its way to bank 14)
   rests on fixed waits, and catches that mutant at 3 of 7 wait lengths
@@ -184,13 +196,17 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
 - The bank's protocol models (Bank Protocol Models, Section 6) keep the
   header wait on every transferred request; they have not been run with
   the claim.
-- `level_bank` (level_bank-26): setup -80.6 ps at SS on 86 endpoints,
-  now launched by the lane queues' data (`entry_q`) on the same crossbar
-  paths; the four early `head_valid` registers hang directly on the
-  register tree's second-level nets, whose wires give their clock pins
-  170.4 ps of slew at TT, so each needs a buffer of its own beside it.
-  The crossbar still needs less logic or wire between the queue heads and
-  the slices to close.
+- `level_bank` (level_bank-26, the views the top reads): setup -80.6 ps
+  at SS on 86 crossbar endpoints, and 170.4 ps of clock slew at the four
+  early `head_valid` registers hung on the tree's second-level nets. The
+  tree stage now gives each a repeater (level_bank-27: global route stage
+  -31.8 ps against -113.9 ps), but the routed bank read -125.5 ps and
+  -92.5 ps after the ECO: its extraction reads 1.35 times the wire
+  capacitance of the flow's estimate (1.46 on nets over 20 fF), so repair
+  before routing sees too little load, and the same shortfall leaves
+  1,156 slew misses. The estimates need that ratio before the bank is
+  built again. level_bank-27's clock slew misses (214.2 ps at 6 pins) sit
+  on leaves that took spare flops under a tree stage since withdrawn.
 - `level_bank`: the rebuilt bank routes clean (level_bank-23), and after
   the threshold-only ECO setup misses by 149.6 ps on 79 crossbar endpoints
   at SS (level_bank-22 missed by 37.9 ps on 47): its global route stage
@@ -216,11 +232,11 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
   read -1,122.8 ps on the routed top, as the withdrawn hold pass of
   obr_engine-20 read -5,201 ps); why such a swap breaks the setup figure
   was not traced.
-- Flat timing (obr_engine-27 with level_bank-24 and sort_lane-16): setup
-  -150.5 ps inside the bank, and hold -12.4 ps at FF at 5 of the busy
-  tracker's done registers on the late column 3 trunk, fed by the bank's
-  `done_slot` outputs; the top's own timing, through the bank's view,
-  meets them.
+- Flat timing (obr_engine-30 with level_bank-27's and sort_lane-18's
+  netlists): setup -92.5 ps inside the bank, and hold -13.9 ps at FF at 8
+  of the busy tracker's done registers fed by the bank's `done_slot`
+  outputs (-12.4 ps on obr_engine-27); the top's own timing, through the
+  bank's view, meets them.
 - The partitions' insertion delays exceed the specification's 150 ps: the
   lane's 160.3 ps mean alone at SS, the bank's 316.0 ps (`make
   clock-report` on obr_engine-27). The skew over all sinks is 132.7 ps
