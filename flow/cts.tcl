@@ -214,6 +214,28 @@ foreach {memory pin original} $memory_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Clock repeaters of the tree stage's own
+# ----------------------------------------------------------------------------
+# A repeater on the clock net above, at the point given in database units,
+# that drives the given clock pins through a net of its own.
+proc add_clock_repeater {above buffer_name net_name x y pins} {
+  global clock_repeater
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_repeater] $buffer_name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $above
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# ----------------------------------------------------------------------------
 # Early launch
 # ----------------------------------------------------------------------------
 # A level may name registers whose launch paths are its worst while their
@@ -226,7 +248,6 @@ foreach {memory pin original} $memory_clocks {
 set early_report {}
 set early_buffers 0
 if {[info exists early_clock_registers]} {
-  set repeater_master [[ord::get_db] findMaster $clock_repeater]
   foreach pattern $early_clock_registers {
     set moved 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -240,17 +261,9 @@ if {[info exists early_clock_registers]} {
       if {$above eq "NULL" || [string match ICG* $leaf_driver]} {
         error "[$inst getName] has no ungated clock stage above [$leaf getName]"
       }
-      set block [ord::get_db_block]
-      set buffer [odb::dbInst_create $block $repeater_master early_clock_$early_buffers]
-      set net [odb::dbNet_create $block early_clock_net_$early_buffers]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $above
-      [$buffer findITerm Y] connect $net
-      $clock_pin disconnect
-      $clock_pin connect $net
       set box [$inst getBBox]
-      $buffer setLocation [$box xMin] [$box yMin]
-      $buffer setPlacementStatus PLACED
+      set buffer [add_clock_repeater $above early_clock_$early_buffers early_clock_net_$early_buffers \
+                    [$box xMin] [$box yMin] [list $clock_pin]]
       incr early_buffers
       lappend early_report "[$inst getName] from [$leaf getName] to [$above getName] through [$buffer getName]"
       incr moved
@@ -308,8 +321,9 @@ proc nearest_leaf {leaves x y} {
   list [lindex $best 0] $best_distance
 }
 
-# A register that the clustering put more than a cluster diameter from its
-# leaf buffer moves to the nearest register leaf, where that is less than
+# A register (not a memory, whose clock pin hangs a stage early on purpose)
+# that the clustering put more than a cluster diameter from its leaf buffer
+# moves to the nearest register leaf, where that is less than
 # half as far. At the top, one leaf at x = 109 um drove ten spare flops and
 # three registers from x = 10 to 250 um, 171 ps of clock slew at TT
 # (obr_engine-27), while other leaves of the north strip stood beside them.
@@ -321,7 +335,8 @@ foreach leaf $leaves {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]
+        || [string match ICG* [$master getName]]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
@@ -345,13 +360,13 @@ foreach leaf $leaves {
 # each cluster diameter of them. It stands at their centre on the net
 # above their leaf, so that they keep the leaf's stage of the tree.
 set far_buffers 0
-set repeater_master [[ord::get_db] findMaster $clock_repeater]
 foreach leaf $leaves {
   lassign $leaf net leaf_x leaf_y
   set far {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]
+        || [string match ICG* [$master getName]]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
@@ -382,19 +397,9 @@ foreach leaf $leaves {
       incr sum_x [lindex $sink 1]
       incr sum_y [lindex $sink 2]
     }
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block $repeater_master far_clock_$far_buffers]
-    set group_net [odb::dbNet_create $block far_clock_net_$far_buffers]
-    $group_net setSigType CLOCK
-    [$buffer findITerm A] connect $above
-    [$buffer findITerm Y] connect $group_net
-    foreach sink $group {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $group_net
-    }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
+    set buffer [add_clock_repeater $above far_clock_$far_buffers far_clock_net_$far_buffers \
+                  [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] \
+                  [lmap sink $group {lindex $sink 0}]]
     lappend far_report "[llength $group] far from [$net getName] on [$buffer getName], driven from [$above getName]"
     incr far_buffers
   }
