@@ -28,7 +28,8 @@ and +2.8 ps). It fails on one M6 short at the bank's east edge and on 42
 via enclosure markers where its grid halo cut the bank's M8 straps
 (`SIGNOFF FAIL`, 23 passed); VSS drop over the bank (3.03%) and port skew
 (52.6 ps at 3 registers) stay open. The grid of `92ecc14` gives the bank
-its halo back and is not yet routed.
+its halo back; it routes globally without overflow (obr_engine-31) and
+is not yet detailed-routed.
 
 The bank routes clean and passes routing, DRC, LVS and IR drop, but not
 setup: level_bank-26 misses by 80.6 ps on 86 crossbar endpoints and fails
@@ -126,6 +127,8 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | Wire capacitance, extraction against the flow's placement estimate | (calibration) | bank 1.35 times over 843 sampled nets (1.46 on nets over 20 fF); top 1.20 over 618 | level_bank-27, obr_engine-27 | |
 | `obr_engine` with M8 across the channels, slew headroom and far-register repeaters, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed, every setup and hold item (+0.8 ps SS, +2.8 ps), LVS, clock slew (51.2 ps worst at TT) and VDD drop (1.70%) among them; failed: routing (one M6 short at the bank's east edge), DRC (42 V8.AUX.1 markers where the grid halo cut the bank's M8, mended in `92ecc14`, not yet routed); open: VSS drop 3.03% over the bank's centre, port skew 52.6 ps at 3 port registers, 2 slew misses (547 before the ECO in obr_engine-27), levels, record; global route 0 overflows, +10.0 / +15.0 ps; detailed route 58 min on 7 threads; power 161.7 mW, latency 436.8 ps, skew 127.9 ps; scan shift 53 of 53; SLVT 3.1%, spares 3.13% / 15.4 um, utilization 15.2% | obr_engine-30 | `60a0eb1` tree stage on `d16e01c` |
 | Flat timing on obr_engine-30 with level_bank-27's and sort_lane-18's netlists | 0 ps or more | func slow setup -92.5 ps (26 endpoints inside the bank, the bank's own figure), hold +18.5 ps; func fast hold -13.9 ps at 8 busy-tracker done registers fed by `u_bank/done_slot`; shift slow +511.1 / +3.2 ps, shift fast +688.6 / -13.9 ps (`make flat-timing`) | obr_engine-30 | |
+| `obr_engine` on the grid of `92ecc14` (bank grid halo back at 2 um), global route | 0 overflows | 0 overflows; after repair setup +10.5 ps, hold +15.1 ps, 27,588 cells; placement and tree as obr_engine-30; not yet routed | obr_engine-31 | `92ecc14`, `62eee55` |
+| `level_bank` global route stage with wire capacitance scaled by 1.35 (scratch copy, not committed) | 0 ps | tree stage -73.7 ps (-36.3 unscaled); after setup repair -162.3 ps on 497 endpoints (-31.8 unscaled, -125.5 once routed) | rc-calibration-probe | scratch copy of `9bb7060` |
 | Revision A1 setup and hold, both modes | 0 ps or more | open: A1 not implemented | none | |
 | Revision A1 layers | only metal and via layers changed (empty layer XOR against A0) | open: A1 not implemented | none | |
 | Revision A1 changes | every change built from spares | open: A1 not implemented | none | |
@@ -178,7 +181,8 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
   not clear. DRC fails on 42 V8.AUX.1 markers at the bank's east edge,
   where the lanes' 0.5 um grid halo, applied to the bank as well, ended
   the bank's M8 straps short of their vias; the grid of `92ecc14` keeps
-  the bank's 2 um halo and is not yet routed (its pdngen probe on
+  the bank's 2 um halo and has reached the global route stage without
+  overflow (obr_engine-31), not yet detailed routing (its pdngen probe on
   obr_engine-30's tree database shows M8 across both channels and whole
   M5 pairs). VSS drop 3.03% over the bank's centre: each rail has an M8
   strap every 21.6 um there, where Specification, Section 7.3 plans pairs
@@ -205,7 +209,10 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
   capacitance of the flow's estimate (1.46 on nets over 20 fF), so repair
   before routing sees too little load, and the same shortfall leaves
   1,156 slew misses. The estimates need that ratio before the bank is
-  built again. level_bank-27's clock slew misses (214.2 ps at 6 pins) sit
+  built again: scaled by 1.35 in a scratch copy, the global route stage
+  reads -162.3 ps on 497 endpoints after repair (rc-calibration-probe),
+  so the crossbar also needs less logic or wire between the queue heads
+  and the slices, or a later capture clock there. level_bank-27's clock slew misses (214.2 ps at 6 pins) sit
   on leaves that took spare flops under a tree stage since withdrawn.
 - `level_bank`: the rebuilt bank routes clean (level_bank-23), and after
   the threshold-only ECO setup misses by 149.6 ps on 79 crossbar endpoints
