@@ -72,5 +72,11 @@ set_output_delay {*}$outside -min 0 $lane_outputs
 # Reset, scan, updater and consumer ports of the top's north strip
 set_input_delay {*}$outside -max $partition_input_delay $port_inputs
 set_input_delay {*}$outside -min 0 $port_inputs
+
+# Every scan_in port drives only the SI pin of a chain's first flop, which
+# the held scan enable leaves unused in this mode; the shift mode times its
+# setup on the 10 ns shift clock. Setup from these ports is therefore not
+# timed here. Hold stays timed.
+set_false_path -setup -from [get_ports scan_in*]
 set_output_delay {*}$outside -max $partition_output_delay $port_outputs
 set_output_delay {*}$outside -min 0 $port_outputs

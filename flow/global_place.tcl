@@ -31,6 +31,41 @@ global_placement -timing_driven {*}$place_options -keep_resize_below_overflow 0 
   -density $place_density
 
 # ----------------------------------------------------------------------------
+# Port registers at their pins
+# ----------------------------------------------------------------------------
+# A level may name input ports whose registers must stand at the pin
+# (pin_register_ports in its config.tcl): every flop whose D pin is on the
+# port's net moves to the core point nearest the pin, and detailed placement
+# spreads them from there.
+if {[info exists pin_register_ports]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach port $pin_register_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "pin_register_ports: no connected port $port"
+    }
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set moved 0
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        $inst setLocation [expr {min($x, [$core xMax] - $width)}] [expr {min($y, [$core yMax] - $height)}]
+        incr moved
+      }
+    }
+    if {$moved == 0} {
+      error "pin_register_ports: no register on $port"
+    }
+    puts "port registers moved to the pin of $port: $moved"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------------
 source flow/spares.tcl

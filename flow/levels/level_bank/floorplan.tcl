@@ -22,6 +22,14 @@ set pair_width    [expr {2 * $memory_width + $gap + 2 * $macro_halo}]
 set pair_area     [expr {2 * $pair_width * ($stack_height + $macro_halo)}]
 set spine_width   [expr {($free_area + $pair_area) / $core_height - 2 * $pair_width}]
 set core_width    [snap [expr {2 * $pair_width + $spine_width}] $site_width]
+# A frozen view fixes the outline (config.tcl, pin_freeze).
+if {[info exists pin_freeze]} {
+  source $pin_freeze
+  set core_width [expr {$frozen_die_width - 2 * $core_margin}]
+  if {abs($core_height + 2 * $core_margin - $frozen_die_height) > 0.001} {
+    error "frozen die height $frozen_die_height um against [expr {$core_height + 2 * $core_margin}] um"
+  }
+}
 set spine_width   [expr {$core_width - 2 * $pair_width}]
 
 set die_width     [expr {$core_width + 2 * $core_margin}]

@@ -9,6 +9,14 @@
 # 3 (MY) above it. With lanes 2 and 3 swapped, their write buses crossed
 # in the top's east channel. The updater, consumer and done ports leave
 # north, and clock, reset and scan come from the south strip.
+# With pin_freeze set (config.tcl), every signal pin goes where the frozen
+# view has it, and the rules below, which placed that view, are not used.
+if {[info exists pin_freeze]} {
+  source $pin_freeze
+  place_frozen_pins
+  return
+}
+
 set die [[ord::get_db_block] getDieArea]
 set middle [expr {[microns [$die yMax]] / 2}]
 set reach 45.0
