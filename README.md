@@ -17,35 +17,35 @@ rebuild, with at most eight books busy and a 35-place hold buffer
 signs off (`SIGNOFF PASS`, sort_lane-16), and again on the current tree
 and ECO stages with the same figures (sort_lane-18).
 
-The best top verdict is obr_engine-28's: `SIGNOFF OPEN` with 25 checks
-passed, routing, LVS, DRC and every setup and hold item among them, open on
-IR drop (VDD 2.59%, VSS 4.95% in the east channel), 476 slew misses, clock
-slew at one long leaf, the bank's own run and the record. The latest top,
-obr_engine-30, has M8 across the channels, slew headroom in the repair
-before routing and repeaters for far registers: clock slew passes, VDD
-drop passes (1.70%), slew misses fell to 2, and setup and hold pass (+0.8
-and +2.8 ps). It fails on one M6 short at the bank's east edge and on 42
-via enclosure markers where its grid halo cut the bank's M8 straps
-(`SIGNOFF FAIL`, 23 passed); VSS drop over the bank (3.03%) and port skew
-(52.6 ps at 3 registers) stay open. The grid of `92ecc14` gives the bank
-its halo back; it routes globally without overflow (obr_engine-31) and
-is not yet detailed-routed.
+The latest top, obr_engine-31, on the grid of `92ecc14` (the bank's grid
+halo back at 2 um), routes with 0 violations and passes routing, DRC, LVS,
+every setup and hold item (+10.6 ps setup at SS, +1.3 ps hold at FF),
+clock slew, VDD drop, port buffers, equivalence and mutants. It is open
+on VSS drop over the bank's centre (3.07% against 2.5%), port skew (51.2
+ps at 2 of 974 port registers), two slew misses in the east channel, the
+bank's own run and the record.
 
 The bank routes clean and passes routing, DRC, LVS and IR drop, but not
 setup: level_bank-26 misses by 80.6 ps on 86 crossbar endpoints and fails
 clock slew at its four early registers, which now take a repeater each; in
 level_bank-27 the global route stage read -31.8 ps, the routed bank -92.5
 ps after the ECO. The routed bank's extraction reads 1.35 times the wire
-capacitance that the flow's estimates give (the top's 1.20), so repair
-before routing sees too little load; that is the next change. Each miss
-stands in `signoff/pending`.
+capacitance that the flow's estimates give (the top's 1.20). Two trials
+decoded the crossbar's grants at each of the 16 slices (level_bank-28 and
+-29, proved equal to the central decode and passing the bank's bench):
+with repair on the scaled estimate, or with the decode's own wires alone,
+the bank's first global route overflowed (1,348 to 2,822 overflows), so
+the trial RTL stays a patch in `runs/`. The bank now keeps the outline and
+pins of the view that the top is laid out on, places its reset registers
+at their pin, and leaves scan input setup to shift mode (`e74d0ab`). Each
+miss stands in `signoff/pending`.
 
 Revision A1, the metal-only respin with updater aging at the bank arbiters
 and a sticky stall flag, has not been implemented yet: the Makefile builds
 revision A0 only, and no A1 patch, ECO script, sign-off configuration or
 layer comparison exists.
 
-<img src="runs/obr_engine-30.png" width="480" alt="obr_engine routed (obr_engine-30): the bank in the centre, two lanes on each side, the strips and channels between">
+<img src="runs/obr_engine-31.png" width="480" alt="obr_engine routed (obr_engine-31): the bank in the centre, two lanes on each side, the strips and channels between">
 <img src="runs/sort_lane-16.png" width="240" alt="sort_lane routed: register file on the west edge, logic and straps over the core">
 
 ## Targets and measured results
@@ -76,12 +76,12 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `obr_engine` global route | no overflow | 0 overflows; after repair setup +10.6 ps, hold +14.8 ps, 23,182 cells, 0 overflows (obr_engine-11: -40.7 ps) | obr_engine-12 run b | `7f0ecf5` |
 | `obr_engine` on level_bank-15's early views | 0 violations; 0 ps | placement +38.9 ps; global route +10.0 / +13.1 ps, 0 overflows; detailed route 712 violations after pass 14, nearly all at x 240 to 280 um in the south strip (86 to 91% fill); capped at 12 passes, extracted func setup -101.0 ps, hold -44.0 ps with 794 left; a 70% fill cap on the moved cells read -71.9 ps at placement and was withdrawn | obr_engine-13 | `2552fa1` |
 | `obr_engine` detailed route and final database | 0 violations; 0 ps | with the decoder's logic moved south: 7 router violations from the 32nd pass to the 43rd, stopped, no routed database (obr_engine-12 run b, `7f0ecf5`); before the move: 0 router violations, extracted func setup -161.3 ps, hold +5.3 ps, and the ECO left 3,065 router violations (obr_engine-11 run c, `a83ed50`) | obr_engine-12, obr_engine-11 | |
-| SLVT share | at most 28% of cells | lane 7.5% (sort_lane-16); bank 13.9% after the threshold-only ECO (level_bank-23); top 3.1% after it (obr_engine-30; 3.6% in obr_engine-27) | `make layout-figures` on each routed database | `7805550` for the ECO stage, `b0e18e0` |
-| Spares | at least 2% of area, every point within 30 um | lane 3.15% / 20.1 um (sort_lane-16; 30.1 um on the coarser grid of sort_lane-15); bank 2.65% / 22.3 um (level_bank-23); top 3.13% / 15.4 um (obr_engine-30), all routed | `make layout-figures` on each routed database | `9cc1fe5` lane grid |
-| Utilization | 56% at the start | lane 60.7% routed (sort_lane-16); bank 55.9% planned, 60.7% placed, 68.5% routed (level_bank-23); top 15.2% of the die routed, its strips' starting figure held by `check_floorplan` (obr_engine-30) | `make layout-figures` | |
+| SLVT share | at most 28% of cells | lane 7.5% (sort_lane-16); bank 13.9% after the threshold-only ECO (level_bank-23); top 3.1% after it (obr_engine-31, as obr_engine-30; 3.6% in obr_engine-27) | `make layout-figures` on each routed database | `7805550` for the ECO stage, `b0e18e0` |
+| Spares | at least 2% of area, every point within 30 um | lane 3.15% / 20.1 um (sort_lane-16; 30.1 um on the coarser grid of sort_lane-15); bank 2.65% / 22.3 um (level_bank-23); top 3.13% / 15.3 um (obr_engine-31; 15.4 um in obr_engine-30), all routed | `make layout-figures` on each routed database | `9cc1fe5` lane grid |
+| Utilization | 56% at the start | lane 60.7% routed (sort_lane-16); bank 55.9% planned, 60.7% placed, 68.5% routed (level_bank-23); top 15.2% of the die routed, its strips' starting figure held by `check_floorplan` (obr_engine-31) | `make layout-figures` | |
 | Scan chains | at most 600 flops and one clock a chain | lane 8 x 407-417, bank 10 x 554-570 (stitch reports of sort_lane-10 and level_bank-07); top on the RTL with the claim 10 x 449-584 on `core_clk` (bits 0, 1 and 10 on the south edge, 2 to 8 on the north) and 1 x 55 on `reg_clk` | stitch reports of sort_lane-10, level_bank-07, obr_engine-22 | `b0a5fa7` (eleventh top chain) |
-| Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (sort_lane-18); bank 10 of 10 on its final netlist (level_bank-23); top 53 of 53 through every level's final netlist (obr_engine-30 with level_bank-27 and sort_lane-18, RTL with the claim) | `make scan-shift` | |
-| Total placed cells | about 125,000 | 4 x 20,499 + 35,389 + 27,619 = 145,004 | sort_lane-18, level_bank-26, obr_engine-30 | |
+| Scan shift through every chain | a pattern in, the same out | lane 8 of 8 on its final netlist (sort_lane-18); bank 10 of 10 on its final netlist (level_bank-23); top 53 of 53 through every level's final netlist (obr_engine-31 with level_bank-27 and sort_lane-18; obr_engine-30 as well) | `make scan-shift` | |
+| Total placed cells | about 125,000 | 4 x 20,499 + 35,389 + 27,588 = 144,973 | sort_lane-18, level_bank-26, obr_engine-31 | |
 | `level_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; failed: lvs (170 shorts), routing (3,049 markers), drc (136 markers on 51 of 252 windows), electrical (1,386 slew misses, 3 ports without a buffer), slack, ir, mutants (control 65%, since mended by the bench) | level_bank-16 | flow of `c07386f`, route stage `513effa` |
 | `level_bank` setup and hold, sign-off | 0 ps or more | func setup -137.7 ps at SS (882 endpoints), hold -47.2 ps at FF (`cons_req_addr[7]`); shift setup +7,128 ps, hold -47.2 ps; the ECO stage's repair reached -55.5 / -8.0 ps but its incremental global route did not end (level_bank-17) | level_bank-16 | |
 | `level_bank` static IR drop | at most 0.5% a rail | 1.03% VDD, 0.80% VSS, at the clock tree's buffers in the centre spine | level_bank-16 | |
@@ -127,8 +127,10 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | Wire capacitance, extraction against the flow's placement estimate | (calibration) | bank 1.35 times over 843 sampled nets (1.46 on nets over 20 fF); top 1.20 over 618 | level_bank-27, obr_engine-27 | |
 | `obr_engine` with M8 across the channels, slew headroom and far-register repeaters, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed, every setup and hold item (+0.8 ps SS, +2.8 ps), LVS, clock slew (51.2 ps worst at TT) and VDD drop (1.70%) among them; failed: routing (one M6 short at the bank's east edge), DRC (42 V8.AUX.1 markers where the grid halo cut the bank's M8, mended in `92ecc14`, not yet routed); open: VSS drop 3.03% over the bank's centre, port skew 52.6 ps at 3 port registers, 2 slew misses (547 before the ECO in obr_engine-27), levels, record; global route 0 overflows, +10.0 / +15.0 ps; detailed route 58 min on 7 threads; power 161.7 mW, latency 436.8 ps, skew 127.9 ps; scan shift 53 of 53; SLVT 3.1%, spares 3.13% / 15.4 um, utilization 15.2% | obr_engine-30 | `60a0eb1` tree stage on `d16e01c` |
 | Flat timing on obr_engine-30 with level_bank-27's and sort_lane-18's netlists | 0 ps or more | func slow setup -92.5 ps (26 endpoints inside the bank, the bank's own figure), hold +18.5 ps; func fast hold -13.9 ps at 8 busy-tracker done registers fed by `u_bank/done_slot`; shift slow +511.1 / +3.2 ps, shift fast +688.6 / -13.9 ps (`make flat-timing`) | obr_engine-30 | |
-| `obr_engine` on the grid of `92ecc14` (bank grid halo back at 2 um), global route | 0 overflows | 0 overflows; after repair setup +10.5 ps, hold +15.1 ps, 27,588 cells; placement and tree as obr_engine-30; not yet routed | obr_engine-31 | `92ecc14`, `62eee55` |
+| `obr_engine` on the grid of `92ecc14` (bank grid halo back at 2 um), global route | 0 overflows | 0 overflows; after repair setup +10.5 ps, hold +15.1 ps, 27,588 cells; placement and tree as obr_engine-30; routed in the next row | obr_engine-31 | `92ecc14`, `62eee55` |
 | `level_bank` global route stage with wire capacitance scaled by 1.35 (scratch copy, not committed) | 0 ps | tree stage -73.7 ps (-36.3 unscaled); after setup repair -162.3 ps on 497 endpoints (-31.8 unscaled, -125.5 once routed) | rc-calibration-probe | scratch copy of `9bb7060` |
+| `obr_engine` on the grid of `92ecc14`, routed, sign-off | SIGNOFF PASS | 0 router violations after detailed route (62 min on 7 threads); routing, DRC (166 windows), LVS, every setup and hold item (+10.6 ps SS, +1.3 ps FF; shift +481.0 ps), clock slew (51.9 ps), VDD drop, port buffers, equivalence, crossings, gate simulation and mutants pass; open: VSS drop 3.07% at the bank's centre, port skew 51.2 ps at 2 of 974 port registers, 2 slew misses in the east channel (0.853 and 0.569 ns), levels (level_bank-26), record; power 161.7 mW, 27,588 cells | obr_engine-31 | `92ecc14` grid, `62eee55` tree stage |
+| `level_bank` crossbar grants decoded at each slice (trial RTL, `runs/level_bank-29.patch`) | 0 overflows; 0 ps | proofs pass (grants equal the central decode under the buffer's empty-flag invariant, which is proved too); bank bench 15 of 15, mutants 100% / 95%; first global route 2,656 overflows with repair on wire capacitance times 1.35 from placement (placement -29.0 ps), 1,348 with the scale from the tree stage (tree -58.6 ps), 2,822 with the lane takes decoded at the slices too and no scale before the global route (placement -59.3 ps, tree -115.2 ps); withdrawn | level_bank-28, level_bank-29 | trial, not merged |
 | Revision A1 setup and hold, both modes | 0 ps or more | open: A1 not implemented | none | |
 | Revision A1 layers | only metal and via layers changed (empty layer XOR against A0) | open: A1 not implemented | none | |
 | Revision A1 changes | every change built from spares | open: A1 not implemented | none | |
@@ -174,23 +176,21 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
 
 ## Open items
 
-- `obr_engine` (obr_engine-30): setup, hold, LVS, clock slew and VDD drop
-  pass. Routing fails on one M6 stub of `rec_data[308]` 0.185 um inside
-  the bank's blockage at the east channel's edge, which the route stage's
-  passes left and which routing that net again on its own moved but did
-  not clear. DRC fails on 42 V8.AUX.1 markers at the bank's east edge,
-  where the lanes' 0.5 um grid halo, applied to the bank as well, ended
-  the bank's M8 straps short of their vias; the grid of `92ecc14` keeps
-  the bank's 2 um halo and has reached the global route stage without
-  overflow (obr_engine-31), not yet detailed routing (its pdngen probe on
-  obr_engine-30's tree database shows M8 across both channels and whole
-  M5 pairs). VSS drop 3.03% over the bank's centre: each rail has an M8
-  strap every 21.6 um there, where Specification, Section 7.3 plans pairs
-  every 5 um, and the nearest VSS bumps are 22 to 29 um away. Port skew
-  52.6 ps at 3 of 974 port registers. Two slew misses: a lane output
-  routed with 44.5 fF over a 21 um span, and a scan output at 0.324 ns.
-  The final stage's shift hold figure and flat hold at the busy tracker's
-  done registers (-13.9 ps) stand as below.
+- `obr_engine` (obr_engine-31): routing, DRC, LVS, setup, hold, clock
+  slew and VDD drop pass. VSS drop 3.07% over the bank's centre: the
+  nearest VSS bumps stand 23 and 30 um from that point (VDD's 16 um), and
+  over the bank the top's M8 pairs run every 10.8 um where Specification,
+  Section 7.3 plans them every 5 um. They cannot simply be doubled: an M8
+  strap within about 1 um of the bank's M6 pairs makes pdngen drop the M6
+  to M9 stacks there, and the 4.7 um gaps between those pairs hold one
+  1.6 um strap with that clearance; the grid over the bank needs another
+  layout (wider M9 over the bank, or M8 joined to the M6 straps) and a
+  new top run. Port skew 51.2 ps at 2 of 974 port registers
+  (`cons_req_addr[4]` 51 ps early). Two slew misses in the east channel,
+  the same nets as in obr_engine-30 (`rec_ready[2]` and a 70 um net),
+  which need new buffers and therefore routing. The final stage's shift
+  hold figure (-4.8 ps with both corners loaded; sign-off +1.3 ps) and
+  flat hold at the busy tracker's done registers (-13.9 ps) stand as below.
 - Bench weaknesses: the case of `upd_race` that catches a lost in-flight
   record of slot 15 (a write held about 30 edges on its way to bank 14)
   rests on fixed waits, and catches that mutant at 3 of 7 wait lengths
@@ -208,12 +208,20 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
   -92.5 ps after the ECO: its extraction reads 1.35 times the wire
   capacitance of the flow's estimate (1.46 on nets over 20 fF), so repair
   before routing sees too little load, and the same shortfall leaves
-  1,156 slew misses. The estimates need that ratio before the bank is
-  built again: scaled by 1.35 in a scratch copy, the global route stage
-  reads -162.3 ps on 497 endpoints after repair (rc-calibration-probe),
-  so the crossbar also needs less logic or wire between the queue heads
-  and the slices, or a later capture clock there. level_bank-27's clock slew misses (214.2 ps at 6 pins) sit
-  on leaves that took spare flops under a tree stage since withdrawn.
+  1,156 slew misses. Repair on the scaled estimate buffers the bank until
+  its centre spine overflows (level_bank-28: 2,656 and 1,348 overflows).
+  The crossbar's worst paths run from a lane head's bank bits, the
+  dispatch register and the buffer's empty flag through the arbiter's lane
+  takes and shadow decode, fanned out to all 16 slices, with the capture
+  clock 60 to 70 ps early. Decoding the grants at each slice (proved equal,
+  bench passing) brings about 78 register bits to every slice, and the
+  first global route overflowed by 2,822 across the memory gaps
+  (level_bank-29); the next trial is one decode per memory column, or a
+  register stage at the slices. level_bank-27's clock slew misses (214.2
+  ps at 6 pins) sit on leaves that took spare flops under a tree stage
+  since withdrawn. The reset registers at their pin and the scan input
+  exception (`e74d0ab`) answer level_bank-27's reset and `scan_in` misses
+  (-46.5 and -7.3 ps); level_bank-30 builds the bank on them.
 - `level_bank`: the rebuilt bank routes clean (level_bank-23), and after
   the threshold-only ECO setup misses by 149.6 ps on 79 crossbar endpoints
   at SS (level_bank-22 missed by 37.9 ps on 47): its global route stage
