@@ -19,7 +19,9 @@ views and GDS. A first tree stage stopped on a copy of ``flow/cts.tcl`` read
 while that file was being rewritten (``Ambiguous command name "s"``) and was
 run again. Sign-off: ``signoff run signoff/obr_engine.toml -D
 top_flow=build/top32 -D bank_flow=build/top32 -D lane_flow=build/top32 --out
-build/signoff/obr_engine-31 -j 7`` at ``1cf2f96``.
+build/signoff/obr_engine-31 -j 7`` at ``1cf2f96``, and again with
+``--out build/signoff/obr_engine-31b`` at ``6c58ef7``, once the routing and
+DRC rows were gone from the pending list.
 
 2 Results
 =========
@@ -37,7 +39,10 @@ build/signoff/obr_engine-31 -j 7`` at ``1cf2f96``.
                   view with both corners loaded; sign-off, one corner at a
                   time, reads +1.3 ps at FF)
 
-   signoff        SIGNOFF FAIL, 23 passed; failed: routing, drc
+   signoff (31b)  SIGNOFF OPEN, 25 passed; open: ir, clocks, electrical,
+                  levels, record
+   signoff (31)   SIGNOFF FAIL, 23 passed; failed: routing, drc, on their
+                  pending rows alone
      routing      passes: "nothing fails under the pending row
                   obr_engine:routing: remove the row"
      drc          passes on the 166 windows drawn: "nothing fails under the
@@ -61,8 +66,8 @@ build/signoff/obr_engine-31 -j 7`` at ``1cf2f96``.
 
 The bank's 2 um grid halo clears the 42 V8.AUX.1 markers of obr_engine-30,
 and the M6 stub of ``rec_data[308]`` at the bank's east edge is gone from
-this route. Both pending rows are removed, which leaves the verdict open
-on IR, clocks, electrical, levels and record. The VSS drop over the bank is
+this route. With both pending rows removed the verdict is open on IR,
+clocks, electrical, levels and record (31b). The VSS drop over the bank is
 the same as in obr_engine-30 (3.03%): the grid over the bank did not change.
 The nearest VSS bumps stand 23 and 30 um from the peak, the nearest VDD
 bump 16 um, and Specification, Section 7.3 asks for M8 pairs every 5 um

@@ -78,7 +78,7 @@ obr_engine-29,obr_engine,d16e01c grid halo 0.5 um and slew headroom with c1a2b5e
 sort_lane-18,sort_lane,bcefc82 tree stage on sort_lane-16's placement,final and GDS with ECO; SIGNOFF PASS with 28 passed (figures of sort_lane-16),51.5,0.0,15.0,0,0,2870.3,60.7,20499
 level_bank-27,level_bank,c1a2b5e early registers on repeaters and spare flops on the nearest leaves from level_bank-23's placement,final with ECO (dec8c30); SIGNOFF OPEN with 24 passed; open slack clocks electrical record,-92.5,-948.6,0.1,0,0,5273.5,,34517
 obr_engine-30,obr_engine,60a0eb1 tree stage on obr_engine-29's placement (d16e01c grid halo and slew headroom) with level_bank-26 and sort_lane-16 views,final and GDS with ECO; SIGNOFF FAIL with 23 passed; failed routing (1 short) drc (42 V8 enclosure markers); open ir clocks electrical levels record; setup +0.8 ps hold +2.8 ps,0.8,0.0,2.8,0,1,4567.7,15.2,27619
-obr_engine-31,obr_engine,92ecc14 grid (bank grid halo 2 um) with 62eee55's tree stage and level_bank-26 and sort_lane-16 views,final and GDS with ECO; routing and DRC pass; open ir clocks electrical levels record; setup +10.6 ps hold +1.3 ps,10.6,0.0,1.3,0,0,4565.0,15.2,27588
+obr_engine-31,obr_engine,92ecc14 grid (bank grid halo 2 um) with 62eee55's tree stage and level_bank-26 and sort_lane-16 views,final and GDS with ECO; SIGNOFF OPEN with 25 passed (31b); open ir clocks electrical levels record; setup +10.6 ps hold +1.3 ps,10.6,0.0,1.3,0,0,4565.0,15.2,27588
 level_bank-28a,level_bank,trial RTL (slice-local grants) and wire capacitance x1.35 from placement on level_bank-26's frozen outline,global route (failed),-44.2,-2570.0,-17.8,2656,,5642.1,67.6,35982
 level_bank-28b,level_bank,trial RTL (slice-local grants) and wire capacitance x1.35 from the tree stage,global route (failed),-58.6,-1311.9,-21.8,1348,,5519.9,63.5,35786
 level_bank-29c,level_bank,trial RTL (slice-local grants and lane takes) and wire capacitance x1.35 from the global route stage,global route (failed),-115.2,-6161.5,-25.5,2822,,5404.5,64.1,34910

@@ -20,10 +20,10 @@ and ECO stages with the same figures (sort_lane-18).
 The latest top, obr_engine-31, on the grid of `92ecc14` (the bank's grid
 halo back at 2 um), routes with 0 violations and passes routing, DRC, LVS,
 every setup and hold item (+10.6 ps setup at SS, +1.3 ps hold at FF),
-clock slew, VDD drop, port buffers, equivalence and mutants. It is open
-on VSS drop over the bank's centre (3.07% against 2.5%), port skew (51.2
-ps at 2 of 974 port registers), two slew misses in the east channel, the
-bank's own run and the record.
+clock slew, VDD drop, port buffers, equivalence and mutants (`SIGNOFF
+OPEN`, 25 passed). It is open on VSS drop over the bank's centre (3.07%
+against 2.5%), port skew (51.2 ps at 2 of 974 port registers), two slew
+misses in the east channel, the bank's own run and the record.
 
 The bank routes clean and passes routing, DRC, LVS and IR drop, but not
 setup: level_bank-26 misses by 80.6 ps on 86 crossbar endpoints and fails
@@ -126,10 +126,10 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `level_bank` with repeaters at the early registers, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passed, routing, DRC, LVS, IR drop (0.344%) and hold among them; tree stage -36.3 ps and global route stage -31.8 ps (level_bank-26: -72.0 and -113.9 ps), routed -125.5 ps and -92.5 ps after the ECO on 38 endpoints; clock slew 214.2 ps at 6 pins of leaves that took spare flops, port skew 53.4 ps at one reset register; 1,156 slew misses; not the bank of record | level_bank-27 | `c1a2b5e` tree stage, `dec8c30` ECO |
 | Wire capacitance, extraction against the flow's placement estimate | (calibration) | bank 1.35 times over 843 sampled nets (1.46 on nets over 20 fF); top 1.20 over 618 | level_bank-27, obr_engine-27 | |
 | `obr_engine` with M8 across the channels, slew headroom and far-register repeaters, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed, every setup and hold item (+0.8 ps SS, +2.8 ps), LVS, clock slew (51.2 ps worst at TT) and VDD drop (1.70%) among them; failed: routing (one M6 short at the bank's east edge), DRC (42 V8.AUX.1 markers where the grid halo cut the bank's M8, mended in `92ecc14`, not yet routed); open: VSS drop 3.03% over the bank's centre, port skew 52.6 ps at 3 port registers, 2 slew misses (547 before the ECO in obr_engine-27), levels, record; global route 0 overflows, +10.0 / +15.0 ps; detailed route 58 min on 7 threads; power 161.7 mW, latency 436.8 ps, skew 127.9 ps; scan shift 53 of 53; SLVT 3.1%, spares 3.13% / 15.4 um, utilization 15.2% | obr_engine-30 | `60a0eb1` tree stage on `d16e01c` |
-| Flat timing on obr_engine-30 with level_bank-27's and sort_lane-18's netlists | 0 ps or more | func slow setup -92.5 ps (26 endpoints inside the bank, the bank's own figure), hold +18.5 ps; func fast hold -13.9 ps at 8 busy-tracker done registers fed by `u_bank/done_slot`; shift slow +511.1 / +3.2 ps, shift fast +688.6 / -13.9 ps (`make flat-timing`) | obr_engine-30 | |
+| Flat timing on obr_engine-31 with level_bank-27's and sort_lane-18's netlists | 0 ps or more | func slow setup -92.5 ps (27 endpoints inside the bank, the bank's own figure), hold +19.6 ps; func fast hold -15.2 ps at 19 endpoints, the busy tracker's done registers fed by `u_bank/done_slot`; shift slow +506.8 / +5.5 ps, shift fast +685.2 / -15.2 ps (`make flat-timing`; obr_engine-30 read -13.9 ps at 8) | obr_engine-31 | |
 | `obr_engine` on the grid of `92ecc14` (bank grid halo back at 2 um), global route | 0 overflows | 0 overflows; after repair setup +10.5 ps, hold +15.1 ps, 27,588 cells; placement and tree as obr_engine-30; routed in the next row | obr_engine-31 | `92ecc14`, `62eee55` |
 | `level_bank` global route stage with wire capacitance scaled by 1.35 (scratch copy, not committed) | 0 ps | tree stage -73.7 ps (-36.3 unscaled); after setup repair -162.3 ps on 497 endpoints (-31.8 unscaled, -125.5 once routed) | rc-calibration-probe | scratch copy of `9bb7060` |
-| `obr_engine` on the grid of `92ecc14`, routed, sign-off | SIGNOFF PASS | 0 router violations after detailed route (62 min on 7 threads); routing, DRC (166 windows), LVS, every setup and hold item (+10.6 ps SS, +1.3 ps FF; shift +481.0 ps), clock slew (51.9 ps), VDD drop, port buffers, equivalence, crossings, gate simulation and mutants pass; open: VSS drop 3.07% at the bank's centre, port skew 51.2 ps at 2 of 974 port registers, 2 slew misses in the east channel (0.853 and 0.569 ns), levels (level_bank-26), record; power 161.7 mW, 27,588 cells | obr_engine-31 | `92ecc14` grid, `62eee55` tree stage |
+| `obr_engine` on the grid of `92ecc14`, routed, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed (obr_engine-31b, once the routing and DRC rows, which failed only as stale pending rows in obr_engine-31, were gone); 0 router violations after detailed route (62 min on 7 threads); routing, DRC (166 windows), LVS, every setup and hold item (+10.6 ps SS, +1.3 ps FF; shift +481.0 ps), clock slew (51.9 ps), VDD drop, port buffers, equivalence, crossings, gate simulation and mutants pass; open: VSS drop 3.07% at the bank's centre, port skew 51.2 ps at 2 of 974 port registers, 2 slew misses in the east channel (0.853 and 0.569 ns), levels (level_bank-26), record; power 161.7 mW, 27,588 cells | obr_engine-31 | `92ecc14` grid, `62eee55` tree stage |
 | `level_bank` crossbar grants decoded at each slice (trial RTL, `runs/level_bank-29.patch`) | 0 overflows; 0 ps | proofs pass (grants equal the central decode under the buffer's empty-flag invariant, which is proved too); bank bench 15 of 15, mutants 100% / 95%; first global route 2,656 overflows with repair on wire capacitance times 1.35 from placement (placement -29.0 ps), 1,348 with the scale from the tree stage (tree -58.6 ps), 2,822 with the lane takes decoded at the slices too and no scale before the global route (placement -59.3 ps, tree -115.2 ps); withdrawn | level_bank-28, level_bank-29 | trial, not merged |
 | Revision A1 setup and hold, both modes | 0 ps or more | open: A1 not implemented | none | |
 | Revision A1 layers | only metal and via layers changed (empty layer XOR against A0) | open: A1 not implemented | none | |
@@ -190,7 +190,7 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
   the same nets as in obr_engine-30 (`rec_ready[2]` and a 70 um net),
   which need new buffers and therefore routing. The final stage's shift
   hold figure (-4.8 ps with both corners loaded; sign-off +1.3 ps) and
-  flat hold at the busy tracker's done registers (-13.9 ps) stand as below.
+  flat hold at the busy tracker's done registers (-15.2 ps) stand as below.
 - Bench weaknesses: the case of `upd_race` that catches a lost in-flight
   record of slot 15 (a write held about 30 edges on its way to bank 14)
   rests on fixed waits, and catches that mutant at 3 of 7 wait lengths
@@ -247,11 +247,11 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
   read -1,122.8 ps on the routed top, as the withdrawn hold pass of
   obr_engine-20 read -5,201 ps); why such a swap breaks the setup figure
   was not traced.
-- Flat timing (obr_engine-30 with level_bank-27's and sort_lane-18's
-  netlists): setup -92.5 ps inside the bank, and hold -13.9 ps at FF at 8
+- Flat timing (obr_engine-31 with level_bank-27's and sort_lane-18's
+  netlists): setup -92.5 ps inside the bank, and hold -15.2 ps at FF at 19
   of the busy tracker's done registers fed by the bank's `done_slot`
-  outputs (-12.4 ps on obr_engine-27); the top's own timing, through the
-  bank's view, meets them.
+  outputs (-13.9 ps at 8 on obr_engine-30); the top's own timing, through
+  the bank's view, meets them.
 - The partitions' insertion delays exceed the specification's 150 ps: the
   lane's 160.3 ps mean alone at SS, the bank's 316.0 ps (`make
   clock-report` on obr_engine-27). The skew over all sinks is 132.7 ps
