@@ -76,7 +76,11 @@ set_input_delay {*}$outside -min 0 $port_inputs
 # Every scan_in port drives only the SI pin of a chain's first flop, which
 # the held scan enable leaves unused in this mode; the shift mode times its
 # setup on the 10 ns shift clock. Setup from these ports is therefore not
-# timed here. Hold stays timed.
-set_false_path -setup -from [get_ports scan_in*]
+# timed here. Hold stays timed. The chains are stitched after placement, so
+# on the synthesized netlist the ports drive nothing and there is no path
+# to except.
+if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]] > 0} {
+  set_false_path -setup -from [get_ports scan_in*]
+}
 set_output_delay {*}$outside -max $partition_output_delay $port_outputs
 set_output_delay {*}$outside -min 0 $port_outputs
