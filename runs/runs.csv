@@ -82,3 +82,4 @@ obr_engine-31,obr_engine,92ecc14 grid (bank grid halo 2 um) with 62eee55's tree 
 level_bank-28a,level_bank,trial RTL (slice-local grants) and wire capacitance x1.35 from placement on level_bank-26's frozen outline,global route (failed),-44.2,-2570.0,-17.8,2656,,5642.1,67.6,35982
 level_bank-28b,level_bank,trial RTL (slice-local grants) and wire capacitance x1.35 from the tree stage,global route (failed),-58.6,-1311.9,-21.8,1348,,5519.9,63.5,35786
 level_bank-29c,level_bank,trial RTL (slice-local grants and lane takes) and wire capacitance x1.35 from the global route stage,global route (failed),-115.2,-6161.5,-25.5,2822,,5404.5,64.1,34910
+level_bank-30,level_bank,e74d0ab frozen outline and pins with the reset registers at their pin (merged RTL),global route (failed: 108 overflows after repair),-67.6,-1871.8,12.2,108,,,,

@@ -37,8 +37,10 @@ with repair on the scaled estimate, or with the decode's own wires alone,
 the bank's first global route overflowed (1,348 to 2,822 overflows), so
 the trial RTL stays a patch in `runs/`. The bank now keeps the outline and
 pins of the view that the top is laid out on, places its reset registers
-at their pin, and leaves scan input setup to shift mode (`e74d0ab`). Each
-miss stands in `signoff/pending`.
+at their pin, and leaves scan input setup to shift mode (`e74d0ab`); built
+so (level_bank-30), its global route after repair left 108 overflows and
+setup -67.6 ps, and it was not routed. Each miss stands in
+`signoff/pending`.
 
 Revision A1, the metal-only respin with updater aging at the bank arbiters
 and a sticky stall flag, has not been implemented yet: the Makefile builds
@@ -131,6 +133,7 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | `level_bank` global route stage with wire capacitance scaled by 1.35 (scratch copy, not committed) | 0 ps | tree stage -73.7 ps (-36.3 unscaled); after setup repair -162.3 ps on 497 endpoints (-31.8 unscaled, -125.5 once routed) | rc-calibration-probe | scratch copy of `9bb7060` |
 | `obr_engine` on the grid of `92ecc14`, routed, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed (obr_engine-31b, once the routing and DRC rows, which failed only as stale pending rows in obr_engine-31, were gone); 0 router violations after detailed route (62 min on 7 threads); routing, DRC (166 windows), LVS, every setup and hold item (+10.6 ps SS, +1.3 ps FF; shift +481.0 ps), clock slew (51.9 ps), VDD drop, port buffers, equivalence, crossings, gate simulation and mutants pass; open: VSS drop 3.07% at the bank's centre, port skew 51.2 ps at 2 of 974 port registers, 2 slew misses in the east channel (0.853 and 0.569 ns), levels (level_bank-26), record; power 161.7 mW, 27,588 cells | obr_engine-31 | `92ecc14` grid, `62eee55` tree stage |
 | `level_bank` crossbar grants decoded at each slice (trial RTL, `runs/level_bank-29.patch`) | 0 overflows; 0 ps | proofs pass (grants equal the central decode under the buffer's empty-flag invariant, which is proved too); bank bench 15 of 15, mutants 100% / 95%; first global route 2,656 overflows with repair on wire capacitance times 1.35 from placement (placement -29.0 ps), 1,348 with the scale from the tree stage (tree -58.6 ps), 2,822 with the lane takes decoded at the slices too and no scale before the global route (placement -59.3 ps, tree -115.2 ps); withdrawn | level_bank-28, level_bank-29 | trial, not merged |
+| `level_bank` on the frozen outline, reset registers at their pin (merged RTL) | 0 overflows; 0 ps | placement -6.1 ps, 29,774 cells; tree stage -30.9 ps, hold +4.3 ps, no reset path among the five worst; first global route 22 overflows (carried, at most 25), setup repair -284.6 to -67.6 ps, hold +12.2 ps; route after repair 108 overflows, stage stopped, not routed | level_bank-30 | `e74d0ab` |
 | Revision A1 setup and hold, both modes | 0 ps or more | open: A1 not implemented | none | |
 | Revision A1 layers | only metal and via layers changed (empty layer XOR against A0) | open: A1 not implemented | none | |
 | Revision A1 changes | every change built from spares | open: A1 not implemented | none | |
@@ -221,7 +224,12 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
   ps at 6 pins) sit on leaves that took spare flops under a tree stage
   since withdrawn. The reset registers at their pin and the scan input
   exception (`e74d0ab`) answer level_bank-27's reset and `scan_in` misses
-  (-46.5 and -7.3 ps); level_bank-30 builds the bank on them.
+  (-46.5 and -7.3 ps). Built on them, level_bank-30's placement moved
+  enough that its first global route kept 22 overflows and its route after
+  repair 108, with setup -67.6 ps after repair: the bank's centre spine
+  and memory gaps have no routing margin left, and the next build needs
+  that room (spine shares, the north band, or fewer wires through the
+  gaps) before the crossbar can change.
 - `level_bank`: the rebuilt bank routes clean (level_bank-23), and after
   the threshold-only ECO setup misses by 149.6 ps on 79 crossbar endpoints
   at SS (level_bank-22 missed by 37.9 ps on 47): its global route stage
