@@ -88,7 +88,8 @@ The findings are given in the following table.
      - serious
      - After a dispatch, a lane whose last write lost resumes one cycle after
        the lane that it lost to.
-     - ``lockstep``, which prints ``FIGURE lockstep_levels_per_cycle``.
+     - ``lockstep``, which prints ``FIGURE lockstep_levels_per_cycle`` and
+       fails at 2.75 or below.
        ``pipeline_stagger`` finds no error without the resume hold, so the
        bench alone covers it.
    * - R6

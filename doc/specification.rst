@@ -1160,7 +1160,8 @@ Run              Checks
 ``late_loss``    One loss late in a side, and the final ask level of the final book as the
                  only loss
 ``lockstep``     Two pairs of books whose sides start on the same bank in the same cycle
-                 (slots 8 apart), with its own rate
+                 (slots 8 apart), printing its own rate, which must exceed the 2.75
+                 levels per cycle of pairs that stay in step (Design Review, R5)
 ``prices``       Prices on both sides of the reference tick on both sides of the book, and
                  equal prices in arrival order
 ``host_errors``  Out-of-range end marker, ``DEPTH`` + 1 levels, orphan level, fifth open

@@ -47,6 +47,11 @@ module obr_tb;
   localparam int     STREAM_SLOT   = 13;
   localparam int     BUSY_LIMIT    = 8;
 
+  // Two pairs of lanes that stay in step rebuild about 2.75 levels per cycle
+  // (Design Review, R5). The lockstep run must beat that rate, which shows
+  // that the resume hold parts the lanes.
+  localparam real    LOCKSTEP_RATE = 2.75;
+
   // ==========================================================================
   // Clocks and ports
   // ==========================================================================
@@ -2093,6 +2098,10 @@ module obr_tb;
     end
     rate = real'(books.size() * 2 * DEPTH) / real'(last_fall_edge - first_beat_edge);
     $display("FIGURE lockstep_levels_per_cycle %0.3f", rate);
+    if (rate <= LOCKSTEP_RATE) begin
+      fail($sformatf("lanes in step rebuilt %0.3f levels per cycle, not above %0.2f",
+                     rate, LOCKSTEP_RATE));
+    end
     host_groups = 1'b0;
     wait_quiet("lockstep", 20000);
     sweep(32'h0000_ffff, "books of lanes in step");
