@@ -60,8 +60,8 @@ setup uncertainty; sign-off figures are `signoff`'s own.
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Rebuild rate, workload run | at least 3.0 levels per cycle | 3.127 on the RTL with the claim (bench of the test command and of the sign-off runs; `make rebuild-rate` in CI gives the same) | test command at `3a53070` and in a CI trial at `b0a5fa7`; sort_lane-16, level_bank-23 | `d75d4e5` RTL, `8a8c17f` retiming |
-| Bench runs, coverage | every run passes; 90% of lines and branches | 16 of 16 items (12 entries holding 14 runs, `upd_stream` and `race_fill` among them); 100% of lines and 100% of branches | `signoff run --only lock,design,bench,coverage,mutants` at `3a53070`, and the same figures (1,034 of 1,034 lines, 292 of 292 branches) in a CI trial at `b0a5fa7` | `d75d4e5` RTL, `8a8c17f` retiming, bench `3a53070` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | top draw 86.7% (26 of 30) and 95.0% (19 of 20) on the RTL with the claim, after the `upd_race` repeats that catch a lost in-flight record of slot 15; lane draw 96.7% and 100% (sort_lane-16); bank draw 90.0% and 95.0% (level_bank-23, on the bench before the repeats); every remaining survivor of the top's draw argued equivalent (Open items); the same draw and the same five survivors in a CI trial at `b0a5fa7` | test command at `3a53070` and at `b0a5fa7`, sort_lane-16, level_bank-23 | `d75d4e5` RTL, `8a8c17f` retiming, bench `3a53070` |
+| Bench runs, coverage | every run passes; 90% of lines and branches | 16 of 16 items (12 entries holding 14 runs, `upd_stream` and `race_fill` among them); 100% of lines and 100% of branches | `signoff run --only lock,design,bench,coverage,mutants` at `3a53070`, and the same figures (1,034 of 1,034 lines, 292 of 292 branches) in a CI trial at `b0a5fa7`; 16 of 16 again at `63c8c9e`, where the `lockstep` run also holds its rate above 2.75 levels per cycle (2.926) | `d75d4e5` RTL, `8a8c17f` retiming, bench `3a53070` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | top draw 86.7% (26 of 30) and 95.0% (19 of 20) on the RTL with the claim, after the `upd_race` repeats that catch a lost in-flight record of slot 15; lane draw 96.7% and 100% (sort_lane-16); bank draw 90.0% and 95.0% (level_bank-23, on the bench before the repeats); every remaining survivor of the top's draw argued equivalent (Open items); the same draw and the same five survivors in a CI trial at `b0a5fa7` and in the test command at `63c8c9e` | test command at `3a53070` and at `b0a5fa7`, sort_lane-16, level_bank-23 | `d75d4e5` RTL, `8a8c17f` retiming, bench `3a53070` |
 | `sort_lane` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; rebuilt on the current route stage with the same verdict (sort_lane-13, figures in `runs/signoff.csv`) | sort_lane-10, sort_lane-13 | flow `fa7f5f7`, `1cba4e5` |
 | `sort_lane` rebuilt from synthesis in an empty build folder | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable, with the memory check derate; setup +51.5 ps, hold +15.0 ps, IR 0.403%, 0 router violations, 20,499 cells; scan shift 8 of 8 chains; sort_lane-15b passed as well, with one spare reach of 30.1 um | sort_lane-16 (sort_lane-15) | flow `4409288`, constraints `c521a1b` |
 | `sort_lane` setup and hold, func and shift, SS, TT and FF | 0 ps or more | setup +49.1 ps, hold +15.0 ps, 36 of 36 slack items | sort_lane-13 | `1cba4e5` |
@@ -199,7 +199,10 @@ partitions' scan bits moved up by one (Interfaces, Section 12).
   rests on fixed waits, and catches that mutant at 3 of 7 wait lengths
   tried; `upd_stream`'s 24-edge bound hardly tests the wait for earlier
   requests, which only the order checks see; the dispatch-order cases
-  still wait a fixed 40 cycles after marking words.
+  still wait a fixed 40 cycles after marking words; the resume hold is
+  judged only by the `lockstep` run's rate (2.926 levels per cycle, bar
+  above 2.75), not by which lane is arbitrated in the first lane cycle
+  after a dispatch.
 - The bank's protocol models (Bank Protocol Models, Section 6) keep the
   header wait on every transferred request; they have not been run with
   the claim.
